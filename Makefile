@@ -51,7 +51,7 @@ HASH_GPL       := $(call chain_hash,$(HASH_FLOORPLAN),flow/scripts/global_connec
 HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/pre_detail_place.tcl)
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl)
 HASH_ROUTE     := $(call chain_hash,$(HASH_CTS),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl)
-HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk)
+HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
 HASH_ECO       := $(call chain_hash,$(HASH_FINAL),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl)
 
 STAMP_VIEWS     := $(STAMPS)/views-$(HASH_VIEWS)
@@ -134,7 +134,9 @@ final: $(STAMP_FINAL)
 
 $(STAMP_FINAL): $(STAMP_ROUTE)
 	$(ORFS) clean_finish
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(ORFS) do-gds
 	$(AUDIT) $(RESULTS)/6_final.v
 	$(call stamp,final)
 

@@ -54,6 +54,12 @@ export POST_FLOORPLAN_TCL = $(DDE_ROOT)/flow/scripts/scan_replace.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       ?= 0.75
+
+# The routability mode inflates cells and then raises the target density to
+# fit them, which packed the arm to 95% and doubled the wire length (run P8,
+# 4.1 m against 2.2 m without it, run P10).
+export GPL_ROUTABILITY_DRIVEN = 0
+
 export HOLD_SLACK_MARGIN    = 0.15
 export TNS_END_PERCENT      = 100
 export POST_GLOBAL_PLACE_TCL = $(DDE_ROOT)/flow/scripts/global_connect.tcl

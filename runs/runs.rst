@@ -24,6 +24,10 @@ P7    357d02f, chains           4_cts     -2.18      n/a        -9.19      -0.31
 P8    357d02f, chains           4_cts     -0.06 f    n/a        n/a        -0.60   n/a       n/a    n/a         ``p6_p9_scan_tree_route.rst``
 P8    357d02f, chains           5_1_grt   -2.11 fg   n/a        n/a        -0.96   115,498   n/a    n/a         ``p6_p9_scan_tree_route.rst``
 P9    357d02f, density 0.60     5_1_grt   n/a        n/a        n/a        n/a     93,884    n/a    n/a         ``p6_p9_scan_tree_route.rst``
+P10   357d02f, no routability   3_6 grt   met f      n/a        n/a        n/a     16,896    n/a    n/a         ``p10_p13_placement_routability.rst``
+P11   P10, density 0.60         3_6 grt   n/a        n/a        n/a        n/a     20,926    n/a    n/a         ``p10_p13_placement_routability.rst``
+P12   P10, strip blockages      3_6 grt   -0.05 f    n/a        n/a        n/a     9,324     n/a    n/a         ``p10_p13_placement_routability.rst``
+P13   P12, split south pins     3_6 grt   -0.45 f    n/a        n/a        n/a     15,539    n/a    n/a         ``p10_p13_placement_routability.rst``
 ====  ========================  ========  =========  =========  =========  ======  ========  =====  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at
@@ -37,5 +41,7 @@ global routing with routing parasitics. P8's first
 global route at the first layer reserves (0.45, 0.35, 0.10 and 0.10)
 stopped with an overflow of 188,941, and the row is the second, at 0.20,
 0.20, 0.05 and 0.05. P9's setup after its tree was -0.94 ns in the flow's
-figures.
+figures. Rows P10 to P13 give the flow's setup figures after the repair that
+follows detailed placement, before the tree, and the overflow of a global
+route of that database.
 

@@ -530,17 +530,32 @@ def write_tcl(path, plan, outline, slots, rows):
         "}",
         "",
         "# ----------------------------------------------------------------------------",
-        "# Soft blockages in the channels between columns",
+        "# Soft blockages in the channels and along the south edge",
         "# ----------------------------------------------------------------------------",
         "",
+        "# Global placement keeps logic out of these strips, so that they carry the",
+        "# wires around the memories. Legalization can still put buffers and clock",
+        "# leaves there.",
     ]
     south = sorted({(s["x"]) for s in slots if s["y"] < outline.notch_y / 2})
+    band_top = {x: max(s["y"] + plan.sram_height for s in slots
+                       if s["x"] == x and s["y"] + plan.sram_height < outline.notch_y)
+                for x in south}
     for left, right in zip(south, south[1:]):
         x0 = left + plan.sram_width + HALO_X
         x1 = right - HALO_X
-        y1 = min(max(s["y"] + plan.sram_height for s in slots if s["x"] == left),
-                 max(s["y"] + plan.sram_height for s in slots if s["x"] == right))
+        y1 = min(band_top[left], band_top[right])
         lines.append(f"create_blockage -region {{{fmt(x0)} {fmt(CORE_INSET_Y)} {fmt(x1)} {fmt(y1)}}} -soft")
+    west_x1 = south[0] - HALO_X
+    east_x0 = south[-1] + plan.sram_width + HALO_X
+    core_x1 = outline.width - CORE_INSET_X
+    lines.append(f"create_blockage -region {{{fmt(CORE_INSET_X)} {fmt(CORE_INSET_Y)} {fmt(west_x1)}"
+                 f" {fmt(band_top[south[0]])}}} -soft")
+    lines.append(f"create_blockage -region {{{fmt(east_x0)} {fmt(CORE_INSET_Y)} {fmt(core_x1)}"
+                 f" {fmt(band_top[south[-1]])}}} -soft")
+    south_y1 = min(s["y"] for s in slots) - HALO_Y
+    lines.append(f"create_blockage -region {{{fmt(west_x1)} {fmt(CORE_INSET_Y)} {fmt(east_x0)}"
+                 f" {fmt(south_y1)}}} -soft")
     lines += [
         "",
         "# ----------------------------------------------------------------------------",

@@ -34,11 +34,17 @@ if {[dict size $placed] != [dict size $slots]} {
 }
 
 # ----------------------------------------------------------------------------
-# Soft blockages in the channels between columns
+# Soft blockages in the channels and along the south edge
 # ----------------------------------------------------------------------------
 
+# Global placement keeps logic out of these strips, so that they carry the
+# wires around the memories. Legalization can still put buffers and clock
+# leaves there.
 create_blockage -region {747.96 5.44 799.02 1028.9} -soft
 create_blockage -region {1491.32 5.44 1542.38 1028.9} -soft
+create_blockage -region {5.52 5.44 55.66 1028.9} -soft
+create_blockage -region {2234.68 5.44 2284.82 1028.9} -soft
+create_blockage -region {55.66 5.44 2234.68 64.54} -soft
 
 # ----------------------------------------------------------------------------
 # Pins
