@@ -220,9 +220,14 @@ Rows are cut around each macro's hard halo, and a well tap is placed every
 14 um in a checkerboard (``tapcell.tcl``). Every row segment beside a macro is
 at least 50 um long, so no short row is left without taps.
 
-A soft placement blockage covers each channel between columns up to the top of
-the lower column, so global placement leaves the channel mouths to routing
-while repair buffers can still be placed there.
+Soft placement blockages cover each channel between columns up to the top of
+the lower column, the two side channels beside the south band up to the top
+of their columns, and the strip below the lower row. Global placement leaves
+them to the wires that pass around the memories, while legalization can still
+put repair buffers and clock leaves there, so the 50 um of rows in front of
+every face stay placeable. With logic in these strips, nets between both sides
+of the lower row filled its channels and were routed over the memories, where
+met1 to met3 have no tracks (runs P10 and P12).
 
 Global placement pulls a capture register toward its fanout and can leave it
 more than 100 um from its ``dout1`` pin, and timing-driven placement then
