@@ -200,14 +200,17 @@ West (x = 0)                 ``pix_clk``, ``pix_rst_n``,         22     met3   2
                              ``s_axis_diff_*``
 Notch vertical edge          ``m_axis_map_*``                    20     met3   2.72         y 1307.30 to 1358.98
 (x = 1374.02)
-Notch horizontal edge        ``m_axis_rec_*``                    68     met2   1.84         x 1455.21 to 1578.49
+Notch horizontal edge        ``m_axis_rec_*``                    68     met2   1.84         x 1997.55 to 2120.83
 (y = 1090.72)
 South (y = 0)                ``apb_*``, ``test_mode``,           101    met2   0.92         x 727.49 to 819.49
                              ``scan_*``
 ===========================  ==================================  =====  =====  ===========  ===================
 
-The west pins are centred on the line buffer's read band. The record pins are
-centred over the channel between the feature and label pairs, and the map pins
+The west pins are centred on the line buffer's read band. The record pins
+stand over the east half of the label pair's upper memory, clear of its write
+pins at the west end of that face. Centred over the channel between the
+feature and label pairs, at the notch's inner corner, the record nets were
+routed through the notch itself (run P12). The map pins
 stand a third of the way up the notch's vertical edge, near the classifier. The
 south pins are centred on the westmost of the widest channels, between ``u_m6``
 and ``u_m4``, and reach about 16 um under each neighbour's bottom margin.

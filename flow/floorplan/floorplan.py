@@ -392,10 +392,11 @@ def pin_rows(outline, slots, sram_width, sram_height, port_counts):
     line_buffer = sorted((s for s in slots if s["name"] in ("u_m0", "u_m1")), key=lambda s: s["y"])
     band_centre = (line_buffer[0]["y"] + sram_height + line_buffer[1]["y"]) / 2
 
+    # Record pins over the east half of the label pair, clear of its write
+    # pins at the west end of the face. Centred at the notch's inner corner,
+    # the record nets were routed through the notch itself (run P12).
     labels = [s for s in slots if s["name"] in ("u_m2", "u_m3")]
-    features = [s for s in slots if s["name"] in ("u_m4", "u_m5")]
-    between = sorted([min(s["x"] for s in labels), min(s["x"] for s in features)])
-    rec_centre = (between[0] + sram_width + between[1]) / 2
+    rec_centre = max(s["x"] for s in labels) + 0.75 * sram_width
 
     south_lefts = sorted({s["x"] for s in slots if s["y"] < outline.notch_y / 2})
     channels = [(b - a - sram_width, (a + sram_width + b) / 2) for a, b in zip(south_lefts, south_lefts[1:])]

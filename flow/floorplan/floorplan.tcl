@@ -69,6 +69,6 @@ place_pin_row [get_ports {pix_clk pix_rst_n s_axis_diff_*}] met3 vertical 1067.9
 # notch-east
 place_pin_row [get_ports {m_axis_map_*}] met3 vertical 1307.3 2.72 1373.52 {1 0.3}
 # notch-north
-place_pin_row [get_ports {m_axis_rec_*}] met2 horizontal 1455.21 1.84 1090.22 {0.28 1}
+place_pin_row [get_ports {m_axis_rec_*}] met2 horizontal 1997.55 1.84 1090.22 {0.28 1}
 # south
 place_pin_row [get_ports {apb_* test_mode scan_*}] met2 horizontal 727.49 0.92 0.5 {0.28 1}
