@@ -50,7 +50,7 @@ HASH_FLOORPLAN := $(call chain_hash,$(HASH_SYNTH),$(wildcard $(FLOORPLAN_DIR)/*)
 HASH_GPL       := $(call chain_hash,$(HASH_FLOORPLAN),flow/scripts/global_connect.tcl)
 HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/pre_detail_place.tcl)
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl)
-HASH_ROUTE     := $(call chain_hash,$(HASH_CTS),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl)
+HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl)
 HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
 HASH_ECO       := $(call chain_hash,$(HASH_FINAL),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl)
 
@@ -124,11 +124,28 @@ $(STAMP_CTS): $(STAMP_PLACE)
 
 route: $(STAMP_ROUTE)
 
+# ROUTE_CONGESTED=1 routes a placement that still overflows global routing:
+# the overflow is kept, nothing is repaired, and detailed routing stops after
+# three iterations with its violations. It serves only to find every class of
+# violation in the layout and the sign-off (run P14).
+ROUTE_CONGESTED ?= 0
+
+ifeq ($(ROUTE_CONGESTED),1)
+$(STAMP_ROUTE): $(STAMP_CTS)
+	$(ORFS) clean_route
+	$(ORFS) DDE_ROOT_DIR=$(CURDIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_congested.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(AUDIT) $(RESULTS)/5_route.odb
+	$(call stamp,route)
+else
 $(STAMP_ROUTE): $(STAMP_CTS)
 	$(ORFS) clean_route
 	$(ORFS) do-route
 	$(AUDIT) $(RESULTS)/5_route.odb
 	$(call stamp,route)
+endif
 
 final: $(STAMP_FINAL)
 
@@ -406,22 +423,34 @@ ci: bench views audit-selftest synth floorplan globalplace place-check gate-self
 	$(AUDIT) $(RESULTS)/1_2_yosys.v $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory four-state NETLIST=$(RESULTS)/1_2_yosys.v
 
+# The ECO mends a routed database that its global route left clean. A
+# congested route (ROUTE_CONGESTED=1) is signed off as the flow left it.
+ifeq ($(ROUTE_CONGESTED),1)
+SIGNED_STAGE := 6_final
+SIGNED_STAMP := $(STAMP_FINAL)
+else
+SIGNED_STAGE := 7_eco
+SIGNED_STAMP := $(STAMP_ECO)
+endif
+
 # Every check runs even when an earlier one fails, so that one run lists
 # every miss; the target fails if any of them did.
-OWN_CHECKS = "capture-check CAPTURE_STAGE=7_eco" "clock-report CLOCK_ODB=$(RESULTS)/7_eco.odb" \
-             clock-report-selftest gating gating-selftest audit scan-sim four-state
+OWN_CHECKS = "capture-check CAPTURE_STAGE=$(SIGNED_STAGE)" "clock-report CLOCK_ODB=$(RESULTS)/$(SIGNED_STAGE).odb" \
+             clock-report-selftest gating gating-selftest audit \
+             "scan-sim NETLIST=$(RESULTS)/$(SIGNED_STAGE).v" \
+             "four-state NETLIST=$(RESULTS)/1_2_yosys.v\ $(RESULTS)/$(SIGNED_STAGE).v"
 
-signoff: eco
+signoff: $(SIGNED_STAMP)
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(SIGNOFF) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) -D stage=$(SIGNED_STAGE) --out $(BUILD)/signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)
 
-HANDOFF_STEM    := 7_eco
-HANDOFF_DEPENDS := $(STAMP_ECO)
+HANDOFF_STEM    := $(SIGNED_STAGE)
+HANDOFF_DEPENDS := $(SIGNED_STAMP)
 include flow/handoff.mk
