@@ -111,17 +111,23 @@ high, so the L cannot be smaller than about 3.3 mm2, of which 1.99 mm2 are
 memories. The planned 437,000 um2 of cells then fill about a third of the
 placeable area.
 
-The placed block does not route on met1 to met4. Global routing of run P8
-ended with an overflow of 188,941 at the first layer reserves and 115,498 at
-reserves of 0.20, 0.20, 0.05 and 0.05, with the demand at 76% of the derated
-capacity and met2 at 92%. The half-perimeter wire length at the clock tree is
-4.78 m, and 12,900 nets longer than 100 um carry 3.3 m of it.
+The placed block does not yet route cleanly on met1 to met4. Without the
+placer's routability mode and with soft blockages over the strips around the
+lower memories, global routing of the placed database overflows by 7,929
+(run P14), against 115,498 in run P8. What remains lies over the two feature
+memories, whose read and write ports face opposite sides of the macro, and in
+the read band, which cannot hold the whole labeler: its 512-bit lost-label
+array and the logic around it sit in the arm, and their nets to the read
+band pass the channels of the upper row. After the clock tree and hold repair
+the overflow rises to 22,378.
 
-The clock tree spans 6.6 to 9.1 ns of insertion delay at ss over the
-``pix_clk`` registers (run P6), against an own limit of 0.375 ns of skew and
-3.75 ns of insertion. The tree builder balances the clock gates' branches
-against the ungated registers with delay buffers at the register root, and the
-gated branches differ among themselves by up to 1.5 ns.
+The clock tree of run P14 spans 5.09 to 7.53 ns of insertion delay at ss over
+the ``pix_clk`` registers (2.43 ns of skew, 0.95 ns at ff), against an own
+limit of 0.375 ns of skew and 3.75 ns of insertion. The tree builder balances
+the clock gates' branches against the ungated registers at the register root
+only. The earliest register at ss is one of the vertical filter's, the latest
+one of the labeler's lost flags. The SRAM read clocks stand 0.43 to 0.78 ns
+from their capture registers at ss.
 
 The labeler's pixel queue absorbs the clocks that the decision waits for
 translation walks. Its occupancy is measured, not bounded: a frame can be drawn

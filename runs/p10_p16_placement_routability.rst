@@ -1,8 +1,8 @@
-=============================================
-P10 to P13: Placement Settings and Soft Blockages
-=============================================
+==================================================
+P10 to P16: Placement Settings, Blockages and Pins
+==================================================
 
-The four runs take the netlist of run P5 (RTL of commit c001547, synthesized
+The seven runs take the netlist of run P5 (RTL of commit c001547, synthesized
 at commit 357d02f) from its floorplan through placement with the flow's own
 steps at four threads, and judge each placement by a global route of the
 scan-stitched database after setup repair (``3_6``), with the layer reserves
@@ -85,6 +85,38 @@ Global-route overflow       115,498     16,896      20,926      9,324       15,5
 
 P8's wire length and overflow were taken after the clock tree, the others
 after setup repair following detailed placement.
+
+
+Record pins and the lower feature memory
+========================================
+
+In P12 and P13 the record nets ran from the labeler's logic in the arm to
+pins centred at the notch's inner corner, and global routing took many of
+them through the notch, outside the die (about 1,500 gcells of zero
+capacity there in P13, the record data bits among the worst). P14 moved the
+record pins over the east half of the upper label memory, clear of its write
+pins. The overflow fell to 7,929 and none lay over the notch.
+
+What remains lies over the two feature memories in the middle column. The
+nets over the lower one are its write data, driven from buffers in the read
+band straight down over the macro, because the channel west of it also
+carries the 101 APB and test pins. P16 mirrored the lower feature memory
+(MY), so that its write port faces the east channel, beside the label
+memory's. Its wire length grew by a tenth and it overflowed more (10,326),
+so the memory stays in R0. P15 repeated P12 at a placement density of 0.85,
+and overflowed by 10,078 against 9,324, so the density stays at 0.75. P14 is
+the placement that the flow now makes.
+
+==========================  ==========  ==========  ==========
+Figure                      P14         P15         P16
+==========================  ==========  ==========  ==========
+Based on                    P12         P12         P14
+Change                      record      density     ``u_m4``
+                            pins east   0.85        MY
+Wire length after 3_6 (m)   2.28        2.17        2.53
+Global-route demand         462,104     456,902     499,040
+Global-route overflow       7,929       10,078      10,326
+==========================  ==========  ==========  ==========
 
 
 Not checked

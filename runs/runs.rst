@@ -24,10 +24,13 @@ P7    357d02f, chains           4_cts     -2.18      n/a        -9.19      -0.31
 P8    357d02f, chains           4_cts     -0.06 f    n/a        n/a        -0.60   n/a       n/a    n/a         ``p6_p9_scan_tree_route.rst``
 P8    357d02f, chains           5_1_grt   -2.11 fg   n/a        n/a        -0.96   115,498   n/a    n/a         ``p6_p9_scan_tree_route.rst``
 P9    357d02f, density 0.60     5_1_grt   n/a        n/a        n/a        n/a     93,884    n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P10   357d02f, no routability   3_6 grt   met f      n/a        n/a        n/a     16,896    n/a    n/a         ``p10_p13_placement_routability.rst``
-P11   P10, density 0.60         3_6 grt   n/a        n/a        n/a        n/a     20,926    n/a    n/a         ``p10_p13_placement_routability.rst``
-P12   P10, strip blockages      3_6 grt   -0.05 f    n/a        n/a        n/a     9,324     n/a    n/a         ``p10_p13_placement_routability.rst``
-P13   P12, split south pins     3_6 grt   -0.45 f    n/a        n/a        n/a     15,539    n/a    n/a         ``p10_p13_placement_routability.rst``
+P10   357d02f, no routability   3_6 grt   met f      n/a        n/a        n/a     16,896    n/a    n/a         ``p10_p16_placement_routability.rst``
+P11   P10, density 0.60         3_6 grt   n/a        n/a        n/a        n/a     20,926    n/a    n/a         ``p10_p16_placement_routability.rst``
+P12   P10, strip blockages      3_6 grt   -0.05 f    n/a        n/a        n/a     9,324     n/a    n/a         ``p10_p16_placement_routability.rst``
+P13   P12, split south pins     3_6 grt   -0.45 f    n/a        n/a        n/a     15,539    n/a    n/a         ``p10_p16_placement_routability.rst``
+P14   P12, record pins east     3_6 grt   met f      n/a        n/a        n/a     7,929     n/a    n/a         ``p10_p16_placement_routability.rst``
+P15   P12, density 0.85         3_6 grt   met f      n/a        n/a        n/a     10,078    n/a    n/a         ``p10_p16_placement_routability.rst``
+P16   P14, u_m4 mirrored        3_6 grt   met f      n/a        n/a        n/a     10,326    n/a    n/a         ``p10_p16_placement_routability.rst``
 ====  ========================  ========  =========  =========  =========  ======  ========  =====  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at

@@ -324,9 +324,10 @@ buffers at the root of the register tree balance the two.
 The builder would also put the SRAM clock pins on that macro tree, which in an
 earlier run clocked the SRAMs up to 1.4 ns before their capture registers. The
 pins are therefore taken off the clock net before the tree is built
-(``pre_cts.tcl``), and each SRAM is joined to the ungated register leaf whose
-buffer is nearest to its ``clk1`` pin afterwards (``post_cts.tcl``). Both its
-clocks then see a register's insertion delay.
+(``pre_cts.tcl``). Afterwards each SRAM is joined to the ungated register leaf
+within 400 um whose arrival, with 0.25 ps for each micrometre to the pin,
+comes nearest to the latest arrival at its capture registers
+(``post_cts.tcl``). Both its clocks then see a register's insertion delay.
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the registers' mean clock arrival. Setup repair is
@@ -402,3 +403,8 @@ The following points are open.
   (section 3.3).
 - The met5 pitch and offset are the platform's until the chip's strap pattern
   is known (section 7).
+- Global routing of the placed block still overflows (7,929 in run P14), over
+  the feature memories and in the read band, which cannot hold the whole
+  labeler (section 6).
+- The builder's balancing leaves 2.43 ns of skew over the ``pix_clk``
+  registers at ss (run P14), against 0.375 ns (section 9).
