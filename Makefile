@@ -126,7 +126,7 @@ route: $(STAMP_ROUTE)
 
 # ROUTE_CONGESTED=1 routes a placement that still overflows global routing:
 # the overflow is kept, nothing is repaired, and detailed routing stops after
-# three iterations with its violations. It serves only to find every class of
+# its iterations 0 to 3 with their violations. It serves only to find every class of
 # violation in the layout and the sign-off (run P14).
 ROUTE_CONGESTED ?= 0
 

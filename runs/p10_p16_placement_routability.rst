@@ -97,15 +97,17 @@ capacity there in P13, the record data bits among the worst). P14 moved the
 record pins over the east half of the upper label memory, clear of its write
 pins. The overflow fell to 7,929 and none lay over the notch.
 
-What remains lies over the two feature memories in the middle column. The
-nets over the lower one are its write data, driven from buffers in the read
-band straight down over the macro, because the channel west of it also
-carries the 101 APB and test pins. P16 mirrored the lower feature memory
-(MY), so that its write port faces the east channel, beside the label
-memory's. Its wire length grew by a tenth and it overflowed more (10,326),
-so the memory stays in R0. P15 repeated P12 at a placement density of 0.85,
-and overflowed by 10,078 against 9,324, so the density stays at 0.75. P14 is
-the placement that the flow now makes.
+What remains lies over the two feature memories in the middle column. The nets
+over the lower one are its write data, driven from buffers in the read band
+straight down over the macro, because the channel west of it also carries the
+101 APB and test pins. P16 mirrored the lower feature memory (MY), so that its
+write port faces the east channel, beside the label memory's. Its wire length
+grew by a tenth and it overflowed more (10,326), so the memory stays in R0. A
+further placement of P14 with the upper feature memory raised by 48 um, to
+widen the read band under it, overflowed by 21,465 (wire length 2.57 m) and is
+not kept either. P15 repeated P12 at a placement density of 0.85, and
+overflowed by 10,078 against 9,324, so the density stays at 0.75. P14 is the
+placement that the flow now makes.
 
 ==========================  ==========  ==========  ==========
 Figure                      P14         P15         P16

@@ -9,29 +9,32 @@ is at ss (100 C, 1.60 V) in the flow's constraints, with placement parasitics
 without the seven SRAMs (1,991,769 um2). Overflow and DRC count stay empty
 until a run reaches routing.
 
-====  ========================  ========  =========  =========  =========  ======  ========  =====  ==========  ========================
-Run   Netlist                   Stage     WNS pix    WNS apb    TNS (ns)   Hold    Overflow  DRC    Area (um2)  Record
-====  ========================  ========  =========  =========  =========  ======  ========  =====  ==========  ========================
-P1    trial                     3_place   -5.93      -9.01      -262.2     +0.28   n/a       n/a    614,800     ``p1_p2_density.rst``
-P2    trial                     3_place   -1.81      -10.19     -583.8     n/a     n/a       n/a    644,000     ``p1_p2_density.rst``
-P3    full RTL                  3_place   -9.55      -1.60      -7,799     +0.30   n/a       n/a    n/a         ``p3_full_rtl.rst``
-P3    full RTL                  4_cts     -6.71      -2.40      -5,876     +0.11   n/a       n/a    n/a         ``p3_full_rtl.rst``
-P4    b141a30                   3_place   +0.25      met        0          +0.28   n/a       n/a    n/a         ``p4_p5_labeler.rst``
-P5    357d02f                   3_5       -0.66      met        -4.70      +0.28   n/a       n/a    704,231     ``p4_p5_labeler.rst``
-P5    357d02f                   3_6       -0.03      met        -0.03      +0.28   n/a       n/a    704,228     ``p4_p5_labeler.rst``
-P6    357d02f, chains           4_cts     -1.42      n/a        -52.47     -1.07   n/a       n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P7    357d02f, chains           4_cts     -2.18      n/a        -9.19      -0.31   n/a       n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P8    357d02f, chains           4_cts     -0.06 f    n/a        n/a        -0.60   n/a       n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P8    357d02f, chains           5_1_grt   -2.11 fg   n/a        n/a        -0.96   115,498   n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P9    357d02f, density 0.60     5_1_grt   n/a        n/a        n/a        n/a     93,884    n/a    n/a         ``p6_p9_scan_tree_route.rst``
-P10   357d02f, no routability   3_6 grt   met f      n/a        n/a        n/a     16,896    n/a    n/a         ``p10_p16_placement_routability.rst``
-P11   P10, density 0.60         3_6 grt   n/a        n/a        n/a        n/a     20,926    n/a    n/a         ``p10_p16_placement_routability.rst``
-P12   P10, strip blockages      3_6 grt   -0.05 f    n/a        n/a        n/a     9,324     n/a    n/a         ``p10_p16_placement_routability.rst``
-P13   P12, split south pins     3_6 grt   -0.45 f    n/a        n/a        n/a     15,539    n/a    n/a         ``p10_p16_placement_routability.rst``
-P14   P12, record pins east     3_6 grt   met f      n/a        n/a        n/a     7,929     n/a    n/a         ``p10_p16_placement_routability.rst``
-P15   P12, density 0.85         3_6 grt   met f      n/a        n/a        n/a     10,078    n/a    n/a         ``p10_p16_placement_routability.rst``
-P16   P14, u_m4 mirrored        3_6 grt   met f      n/a        n/a        n/a     10,326    n/a    n/a         ``p10_p16_placement_routability.rst``
-====  ========================  ========  =========  =========  =========  ======  ========  =====  ==========  ========================
+====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
+Run   Netlist                   Stage     WNS pix    WNS apb    TNS (ns)   Hold      Overflow  DRC      Area (um2)  Record
+====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
+P1    trial                     3_place   -5.93      -9.01      -262.2     +0.28     n/a       n/a      614,800     ``p1_p2_density.rst``
+P2    trial                     3_place   -1.81      -10.19     -583.8     n/a       n/a       n/a      644,000     ``p1_p2_density.rst``
+P3    full RTL                  3_place   -9.55      -1.60      -7,799     +0.30     n/a       n/a      n/a         ``p3_full_rtl.rst``
+P3    full RTL                  4_cts     -6.71      -2.40      -5,876     +0.11     n/a       n/a      n/a         ``p3_full_rtl.rst``
+P4    b141a30                   3_place   +0.25      met        0          +0.28     n/a       n/a      n/a         ``p4_p5_labeler.rst``
+P5    357d02f                   3_5       -0.66      met        -4.70      +0.28     n/a       n/a      704,231     ``p4_p5_labeler.rst``
+P5    357d02f                   3_6       -0.03      met        -0.03      +0.28     n/a       n/a      704,228     ``p4_p5_labeler.rst``
+P6    357d02f, chains           4_cts     -1.42      n/a        -52.47     -1.07     n/a       n/a      n/a         ``p6_p9_scan_tree_route.rst``
+P7    357d02f, chains           4_cts     -2.18      n/a        -9.19      -0.31     n/a       n/a      n/a         ``p6_p9_scan_tree_route.rst``
+P8    357d02f, chains           4_cts     -0.06 f    n/a        n/a        -0.60     n/a       n/a      n/a         ``p6_p9_scan_tree_route.rst``
+P8    357d02f, chains           5_1_grt   -2.11 fg   n/a        n/a        -0.96     115,498   n/a      n/a         ``p6_p9_scan_tree_route.rst``
+P9    357d02f, density 0.60     5_1_grt   n/a        n/a        n/a        n/a       93,884    n/a      n/a         ``p6_p9_scan_tree_route.rst``
+P10   357d02f, no routability   3_6 grt   met f      n/a        n/a        n/a       16,896    n/a      n/a         ``p10_p16_placement_routability.rst``
+P11   P10, density 0.60         3_6 grt   n/a        n/a        n/a        n/a       20,926    n/a      n/a         ``p10_p16_placement_routability.rst``
+P12   P10, strip blockages      3_6 grt   -0.05 f    n/a        n/a        n/a       9,324     n/a      n/a         ``p10_p16_placement_routability.rst``
+P13   P12, split south pins     3_6 grt   -0.45 f    n/a        n/a        n/a       15,539    n/a      n/a         ``p10_p16_placement_routability.rst``
+P14   P12, record pins east     3_6 grt   met f      n/a        n/a        n/a       7,929     n/a      n/a         ``p10_p16_placement_routability.rst``
+P15   P12, density 0.85         3_6 grt   met f      n/a        n/a        n/a       10,078    n/a      n/a         ``p10_p16_placement_routability.rst``
+P16   P14, u_m4 mirrored        3_6 grt   met f      n/a        n/a        n/a       10,326    n/a      n/a         ``p10_p16_placement_routability.rst``
+P14   P14 placement             4_cts     -0.45 f    n/a        n/a        +0.15 f   n/a       n/a      n/a         ``p14_congested_route.rst``
+P14   P14 placement             5_1_grt   -10.06 fg  n/a        n/a        -3.72 fg  22,378    n/a      n/a         ``p14_congested_route.rst``
+P14   P14 placement             5_2 it 2  n/a        n/a        n/a        n/a       22,378    136,142  n/a         ``p14_congested_route.rst``
+====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at
 ``N_ORIENT`` = 6. Their synthesis gave 64,906 and 64,630 standard cells, with

@@ -1,0 +1,64 @@
+===========================================
+P14: Clock Tree and Congested Route to GDS
+===========================================
+
+Run P14 takes the placement of the same name (record
+``p10_p16_placement_routability.rst``) through the clock tree, a global route
+that keeps its overflow, and four iterations of detailed routing, to be
+followed by fill, the final report and the GDS, so that the whole sign-off
+can show every class of violation in a routed L. The route stage is the one that ``make
+ROUTE_CONGESTED=1`` runs. The stages ran one by one with the flow's own steps,
+at six threads for the tree and twelve for detailed routing.
+
+
+Clock tree and repair
+=====================
+
+After the tree the post-tree hook hung each SRAM's clock pins on a register
+leaf whose arrival matches its capture registers, then repaired setup within
+its bound and hold::
+
+    [INFO FLW-0032] u_labeler.u_rows.u_m2.u_macro clocks from clknet_leaf_115_pix_clk_regs, 168.4 um away, ...
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 703 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2512 hold buffers.
+
+In the flow's constraints (both corners, placement parasitics) setup ended
+at -0.45 ns on a labeler register (``run_features``) and hold at +0.15 ns.
+The clock report at ss gave 5.09 to 7.53 ns of insertion delay over the
+``pix_clk`` registers, 2.43 ns of skew (0.95 ns at ff), and the SRAM read
+clocks 0.43 to 0.78 ns from their capture registers.
+
+
+Global route
+============
+
+The tree, its repair buffers and the clock nets on met3 and met4 raised the
+overflow from 7,929 for the placed database to 22,378::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          1054792        516103           48.93%            21 / 13 / 22378
+
+With global-route parasitics the flow's constraints gave -10.06 ns of setup
+and -3.72 ns of hold, since nets that overflow take long detours in the
+router's model. Antenna repair was left out: on run P12's route, repair
+inserted 2,629 diodes and the incremental route that followed had not ended
+after 25 minutes.
+
+
+Detailed route
+==============
+
+Detailed routing was held to its iterations 0 to 3
+(``DETAILED_ROUTE_END_ITERATION`` = 3) and its antenna repair was left out.
+The violation count after each iteration, at twelve threads::
+
+    iteration 0   159,565   about 35 minutes
+    iteration 1   143,289   about 45 minutes
+    iteration 2   136,142   about 47 minutes
+
+The last iteration was still running when this record was written, so fill,
+the final report for the L, the GDS and the whole sign-off have not yet run
+on this route. Each iteration removed about a tenth of the violations, so
+more iterations of this route would not clear them, and the placement has to
+change first (record ``p10_p16_placement_routability.rst``).
