@@ -28,7 +28,6 @@ def main():
 
     view = lay.LayoutView()
     view.load_layout(args.gds, True)
-    view.max_hier()
     layout = view.cellview(0).layout()
     top = view.cellview(0).cell
     if top is None:
@@ -47,13 +46,18 @@ def main():
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = 0
-        node.transparent = True
+        node.transparent = False
         view.insert_layer(view.end_layers(), node)
         drawn += 1
     if drawn == 0:
         sys.exit(f"gds_picture: {args.gds} holds none of the routing layers")
 
+    # Top-level wires only: cell interiors and frames would hide the routing.
     view.set_config("background-color", "#ffffff")
+    view.set_config("inst-visible", "false")
+    view.set_config("grid-visible", "false")
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
     view.zoom_fit()
     box = top.dbbox()
     height = max(1, round(args.width * box.height() / box.width()))
