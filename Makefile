@@ -126,8 +126,9 @@ route: $(STAMP_ROUTE)
 
 # ROUTE_CONGESTED=1 routes a placement that still overflows global routing:
 # the overflow is kept, nothing is repaired, and detailed routing stops after
-# its iterations 0 to 3 with their violations. It serves only to find every class of
-# violation in the layout and the sign-off (run P14).
+# its first iteration, since later ones removed only a tenth of the
+# violations each (run P14). It serves only to find every class of violation
+# in the layout and the sign-off.
 ROUTE_CONGESTED ?= 0
 
 ifeq ($(ROUTE_CONGESTED),1)
@@ -135,7 +136,7 @@ $(STAMP_ROUTE): $(STAMP_CTS)
 	$(ORFS) clean_route
 	$(ORFS) DDE_ROOT_DIR=$(CURDIR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route_congested.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(AUDIT) $(RESULTS)/5_route.odb
 	$(call stamp,route)

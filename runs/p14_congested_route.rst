@@ -4,9 +4,9 @@ P14: Clock Tree and Congested Route to GDS
 
 Run P14 takes the placement of the same name (record
 ``p10_p16_placement_routability.rst``) through the clock tree, a global route
-that keeps its overflow, and four iterations of detailed routing, to be
-followed by fill, the final report and the GDS, so that the whole sign-off
-can show every class of violation in a routed L. The route stage is the one that ``make
+that keeps its overflow, one iteration of detailed routing, fill, the final
+report and the GDS, so that the whole sign-off can show every class of
+violation in a routed L. The route stage is the one that ``make
 ROUTE_CONGESTED=1`` runs. The stages ran one by one with the flow's own steps,
 at six threads for the tree and twelve for detailed routing.
 
@@ -49,16 +49,18 @@ after 25 minutes.
 Detailed route
 ==============
 
-Detailed routing was held to its iterations 0 to 3
-(``DETAILED_ROUTE_END_ITERATION`` = 3) and its antenna repair was left out.
-The violation count after each iteration, at twelve threads::
+A first detailed route was held to its iterations 0 to 3
+(``DETAILED_ROUTE_END_ITERATION`` = 3) with its antenna repair left out. The
+violation count after each iteration, at twelve threads::
 
     iteration 0   159,565   about 35 minutes
     iteration 1   143,289   about 45 minutes
     iteration 2   136,142   about 47 minutes
 
-The last iteration was still running when this record was written, so fill,
-the final report for the L, the GDS and the whole sign-off have not yet run
-on this route. Each iteration removed about a tenth of the violations, so
-more iterations of this route would not clear them, and the placement has to
-change first (record ``p10_p16_placement_routability.rst``).
+Each iteration removed about a tenth of the violations, so more iterations of
+this route would not clear them, and the placement has to change first
+(record ``p10_p16_placement_routability.rst``). The fourth iteration ran at
+less than half the pace of the first, and the route was stopped during it. The
+route that the sign-off reads was made again from the same global route with
+iteration 0 alone (``DETAILED_ROUTE_END_ITERATION`` = 0), which is what
+``make route ROUTE_CONGESTED=1`` now runs.
