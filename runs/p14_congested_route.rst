@@ -64,3 +64,61 @@ less than half the pace of the first, and the route was stopped during it. The
 route that the sign-off reads was made again from the same global route with
 iteration 0 alone (``DETAILED_ROUTE_END_ITERATION`` = 0), which is what
 ``make route ROUTE_CONGESTED=1`` now runs.
+
+The route of iteration 0 took 41 minutes at thirteen threads and ended with
+159,565 violations. Fill, the final report for the L (which keeps the
+obstructions that OpenROAD reserves over the notch) and the GDS followed
+without error::
+
+    [INFO DRT-0199]   Number of violations = 159565.
+    [INFO FLW-0040] deleted 0 routing obstructions, kept 13 reserved over the notch
+
+The picture in the README (``doc/images/dde_route.png``) is drawn from this
+GDS. Wires cross the middle column's memories on met1 and met2, where the
+macro's obstructions forbid them, and some leave the die into the notch.
+
+
+Own checks on the final database
+================================
+
+=============================  ==================================================
+Check                          Result on run P14's final database and netlist
+=============================  ==================================================
+Cell audit                     pass, every netlist from synthesis to ``6_final.v``
+Scan shift simulation          pass, eight chains, all 7,140 flip-flops
+Four-state simulation          pass, no control output unknown after reset
+SRAM capture                   pass at ss and ff, 0.002 ns of margin at ss
+Clock tree                     fail, 2.43 ns of skew and 7.53 ns of insertion at ss
+=============================  ==================================================
+
+
+Whole sign-off
+==============
+
+``signoff run signoff/dde.toml -D stage=6_final --record`` ran every check
+in both modes at ss, tt and ff on this database and GDS. Nineteen checks
+found nothing to fault: lock, design, size, bench, coverage, mutants, sdc,
+constrained and exceptions passed, and gatesim (synthesized and final
+netlist), equiv, rtl, placement, macros, grid, power, ir, corners and
+parasitics were reported as failed only because the pending list still held
+rows for them, which are now removed. The misses are listed below, each with
+its row in ``signoff/pending``.
+
+==============  ===============================================================
+Check           Miss
+==============  ===============================================================
+structure       ``m_axis_map_tdata[13]`` constant and ``s_axis_diff_tdata[15:10]``
+                unread, as the interface defines; listed under ``[[allow]]``
+                since, and ``--only structure`` then passed
+crossings       38 status crossings into the APB registers without an entry,
+                and the reset inputs matching none
+antenna         653 nets over the ratio (worst 814 against 400)
+routing         9,537 met1, 3,720 met2, 4,041 met3 and 1,280 met4 spacing
+                violations, 760 cut violations
+slack           -14.76 ns setup and -4.10 ns hold at ss in func, -1.97 ns hold
+                at ff
+clocks          2.63 ns of skew at the port registers at ss, 698 ps of clock
+                slew at tt
+electrical      6,058 pins over the slew limit and 115 over capacitance at ss
+==============  ===============================================================
+

@@ -99,3 +99,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops replace every flip-flop after synthesis and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_map_tdata[13]"]
+reason = "the map word's orientation field has four bits for up to 12 orientations, so with N_ORIENT = 6 its top bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_diff_tdata[10]", "s_axis_diff_tdata[11]", "s_axis_diff_tdata[12]", "s_axis_diff_tdata[13]", "s_axis_diff_tdata[14]", "s_axis_diff_tdata[15]"]
+reason = "the difference pixel is the 10-bit two's-complement value in bits 9:0 of the 16-bit TDATA, and bits 15:10 carry nothing"
