@@ -120,5 +120,22 @@ slack           -14.76 ns setup and -4.10 ns hold at ss in func, -1.97 ns hold
 clocks          2.63 ns of skew at the port registers at ss, 698 ps of clock
                 slew at tt
 electrical      6,058 pins over the slew limit and 115 over capacitance at ss
+drc             37,431 violations of 21 rules (12,060 m1.2, 10,240 m2.2,
+                8,689 m2.7, 3,357 m3.2)
+lvs             2,571 shorts (VDD with VSS among them) and 58,124 wires on the
+                SRAMs' inner met1
+record          ``runs/signoff.csv`` did not exist before this run, which
+                wrote it
 ==============  ===============================================================
+
+The run's last line::
+
+    SIGNOFF FAIL dde (not signed off): 10 passed; failed: gatesim, equiv, rtl,
+    placement, macros, grid, power, ir, corners, parasitics, record; open:
+    structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical
+
+Among its figures: 132.6 mW at the workload, 0.27% of IR drop, 650,897 um2 of
+cells (64.8% of the placeable area), and setup slack at ff of +1.00 ns in
+func. The shift mode met setup at every corner (+2.70 ns at ss). Power and IR
+drop rest on the SRAMs' estimated 6 mW and are estimates.
 

@@ -28,7 +28,7 @@ one (`make route ROUTE_CONGESTED=1`, one detailed-routing iteration, 159,565
 violations). That route has a GDS, and the whole sign-off of it found the
 simulation, equivalence, placement, grid and IR-drop checks clean, and misses
 in routing, antennas, timing, clocks, electrical limits and crossings, each in
-`signoff/pending`. Its DRC and LVS had not ended at this commit.
+`signoff/pending`, among them 37,431 DRC violations and 2,571 LVS shorts.
 
 ## Targets and results
 
@@ -64,7 +64,8 @@ the kit's typical-only view and is an estimate.
 | Static IR drop | 3% per rail | 0.25% on VDD, 0.27% on VSS (estimate: SRAMs at 6 mW) | `signoff` ir, run P14 |
 | Setup and hold at ss and ff, routed | no negative slack | -14.76 ns setup and -4.10 ns hold at ss, -1.97 ns hold at ff, on the congested route | `signoff` slack, run P14 |
 | Routing, antennas | clean | 18,578 spacing and 760 cut violations, 653 nets over the antenna ratio | `signoff` routing and antenna, run P14 |
-| DRC, LVS | clean | not ended at this commit | `signoff` drc and lvs, run P14 |
+| DRC, LVS | clean | 37,431 DRC violations; 2,571 shorts and 58,124 wires on the SRAMs' inner met1 | `signoff` drc and lvs, run P14 |
+| Power | none set | 132.6 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P14 |
 
 ## What is closed and what is open
 
