@@ -135,7 +135,7 @@ The run's last line::
     structure, crossings, routing, antenna, drc, lvs, slack, clocks, electrical
 
 Among its figures: 132.6 mW at the workload, 0.27% of IR drop, 650,897 um2 of
-cells (64.8% of the placeable area), and setup slack at ff of +1.00 ns in
+cells (sign-off's utilisation figure 64.8%), and setup slack at ff of +1.00 ns in
 func. The shift mode met setup at every corner (+2.70 ns at ss). Power and IR
 drop rest on the SRAMs' estimated 6 mW and are estimates.
 
