@@ -35,7 +35,7 @@ in routing, antennas, timing, clocks, electrical limits and crossings, each in
 The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage and mutant figures are from commit `357d02f`, whose RTL is the frozen
 one; the flow figures are from run P14, whose placement and route were made
-with the flow of commit `82f00da` (the records in `runs/` say which setting
+with the flow of commit `e2fffd0` (the records in `runs/` say which setting
 each run had). Timing is at ss in the sign-off constraints with placement parasitics, 375 ps
 uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
 the kit's typical-only view and is an estimate.
@@ -76,7 +76,9 @@ cell audit, constraints for both modes, the L floorplan with macro and pin
 placement and power grid, scan stitching with the scan enable tree, the SRAM
 clock pins on register leaves, and the project's own checks (scan shift,
 four-state, clock tree, clock gating, SRAM capture, floorplan and chains),
-each seen to fail on a bad input.
+each seen to fail on a bad input. A congested route of the block has a GDS,
+and one whole sign-off run of it in both modes at ss, tt and ff is recorded
+(run P14, `runs/signoff.csv`).
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
@@ -96,8 +98,8 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 - the cell count, 1.7 times the planned 38,000 at the planned area;
 - `make signoff` from a clean checkout, which has not been run to its end
   (run P14's stages were run one by one);
-- the ECO stage, which has run only on a small stock design of the flow: a
-  congested route is signed off as the flow leaves it.
+- the ECO stage and the hand-off views, which have run only on a small stock
+  design of the flow: a congested route is signed off as the flow leaves it.
 
 ## Tools
 
@@ -112,6 +114,7 @@ sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
     make ci          # the test command: functional sign-off, flow to placement, checks
     make place       # restricted views, synthesis, floorplan and placement
     make signoff     # everything to GDS and the ECO, then every own check and the whole sign-off (hours)
+    make signoff ROUTE_CONGESTED=1   # the same through a route that keeps its overflow, without the ECO
     make handoff     # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the ECO's database
 
 `make ci` is what `.ci/run` calls. Build products go to `build/`. A stage is
