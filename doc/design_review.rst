@@ -120,8 +120,7 @@ the read band, which cannot hold the whole labeler: its 512-bit lost-label
 array and the logic around it sit in the arm, and their nets to the read
 band pass the channels of the upper row. After the clock tree and hold repair
 the overflow rises to 22,378, and the congested route of that run reached a
-GDS with 37,431 DRC violations and 2,571 LVS shorts, mostly where wires cross
-the middle column's memories.
+GDS with 37,431 DRC violations and 2,571 LVS shorts.
 
 The clock tree of run P14 spans 5.09 to 7.53 ns of insertion delay at ss over
 the ``pix_clk`` registers (2.43 ns of skew, 0.95 ns at ff), against an own
