@@ -50,12 +50,6 @@ reason = "the kit's view limits these pins to 0.04 ns, which no hd cell meets at
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["pix_rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the tester holds both resets inactive while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["pix_rst_n", "apb_presetn"]
 modes  = ["func"]
@@ -83,8 +77,8 @@ reason = "held configuration word, loaded only while request and acknowledge are
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_status_cdc.hold_word"]
-reason = "held event word, loaded only while the handshake is idle and read by the register block only after its synchronized request"
+from   = ["u_status_cdc.status_word"]
+reason = "held event word (the register that drives status_word), loaded only while the handshake is idle and read by the register block only after its synchronized request"
 
 [[crossing]]
 scheme = "static"
