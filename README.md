@@ -27,7 +27,7 @@ placement, 22,378 after the clock tree, run P14), so its route is a congested
 one (`make route ROUTE_CONGESTED=1`, one detailed-routing iteration, 159,565
 violations). That route has a GDS, and the whole sign-off of it found the
 simulation, equivalence, placement, grid and IR-drop checks clean, and misses
-in routing, antennas, timing, clocks, electrical limits and crossings, each in
+in routing, antennas, timing, clocks and electrical limits, each in
 `signoff/pending`, among them 37,431 DRC violations and 2,571 LVS shorts.
 
 ## Targets and results
@@ -76,7 +76,8 @@ cell audit, constraints for both modes, the L floorplan with macro and pin
 placement and power grid, scan stitching with the scan enable tree, the SRAM
 clock pins on register leaves, and the project's own checks (scan shift,
 four-state, clock tree, clock gating, SRAM capture, floorplan and chains),
-each seen to fail on a bad input. A congested route of the block has a GDS,
+each seen to fail on a bad input. The crossing entries match the final
+netlist of run P14 (`signoff run --only crossings`). A congested route of the block has a GDS,
 and one whole sign-off run of it in both modes at ss, tt and ff is recorded
 (run P14, `runs/signoff.csv`).
 
@@ -87,8 +88,6 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   memories and in the read band, which cannot hold the whole labeler; the
   congested route of P14 leaves 159,565 detailed-routing violations, and
   with them the misses of routing, antennas, slack and electrical limits;
-- the crossing entries in `signoff/dde.toml`, which miss 38 status crossings
-  and the reset inputs in the final netlist;
 - the clock tree's skew and insertion delay (2.43 ns and 7.53 ns at ss in run
   P14), from the tree builder's balancing of gated against ungated branches,
   and the SRAM read clocks up to 0.78 ns from their capture registers;
