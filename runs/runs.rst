@@ -34,6 +34,8 @@ P16   P14, u_m4 mirrored        3_6 grt   met f      n/a        n/a        n/a  
 P14   P14 placement             4_cts     -0.45 f    n/a        n/a        +0.15 f   n/a       n/a      n/a         ``p14_congested_route.rst``
 P14   P14 placement             5_1_grt   -10.06 fg  n/a        n/a        -3.72 fg  22,378    n/a      n/a         ``p14_congested_route.rst``
 P14   P14 placement             5_2 it 2  n/a        n/a        n/a        n/a       22,378    136,142  n/a         ``p14_congested_route.rst``
+P18   P14, APB pins west        3_6 grt   -0.03 f    n/a        n/a        n/a       9,315     n/a      n/a         ``p18_p19_south_pins.rst``
+P19   P18, u_m6 mirrored        3_6 grt   -0.06 f    n/a        n/a        n/a       9,949     n/a      n/a         ``p18_p19_south_pins.rst``
 ====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at
