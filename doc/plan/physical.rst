@@ -405,6 +405,9 @@ The following points are open.
   is known (section 7).
 - Global routing of the placed block still overflows (7,929 in run P14), over
   the feature memories and in the read band, which cannot hold the whole
-  labeler (section 6).
+  labeler (section 6). The channels between the columns carry 110 to 155
+  nets each in the guides, many of them segments of buffered long nets, and
+  the east side channels about 60. Moving the APB pins to the west side
+  channel or mirroring ``u_m6`` overflowed more (runs P18 and P19).
 - The builder's balancing leaves 2.43 ns of skew over the ``pix_clk``
   registers at ss (run P14), against 0.375 ns (section 9).
