@@ -118,7 +118,9 @@ lower memories, global routing of the placed database overflows by 7,929
 memories, whose read and write ports face opposite sides of the macro, and in
 the read band, which cannot hold the whole labeler: its 512-bit lost-label
 array and the logic around it sit in the arm, and their nets to the read
-band pass the channels of the upper row. After the clock tree and hold repair
+band pass the channels of the upper row. APB pins at the west side channel
+and a mirrored pixel queue both overflowed more (9,315 and 9,949, runs P18
+and P19). After the clock tree and hold repair
 the overflow rises to 22,378, and the congested route of that run reached a
 GDS with 37,431 DRC violations and 2,571 LVS shorts.
 
