@@ -77,6 +77,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DDE_ROOT)/flow/scripts/scan_stitch.t
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The builder's own options stay stock. Buffers every 60 or 100 um, level
+# balancing and gate clusters of 250 um raised the insertion delay by 0.6 to
+# 0.8 ns without narrowing the skew (runs P17b, P17c, P17e). The skew is
+# closed after the tree by post_cts.tcl and cts_balance.tcl.
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DDE_ROOT)/flow/scripts/pre_cts.tcl

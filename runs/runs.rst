@@ -34,6 +34,14 @@ P16   P14, u_m4 mirrored        3_6 grt   met f      n/a        n/a        n/a  
 P14   P14 placement             4_cts     -0.45 f    n/a        n/a        +0.15 f   n/a       n/a      n/a         ``p14_congested_route.rst``
 P14   P14 placement             5_1_grt   -10.06 fg  n/a        n/a        -3.72 fg  22,378    n/a      n/a         ``p14_congested_route.rst``
 P14   P14 placement             5_2 it 2  n/a        n/a        n/a        n/a       22,378    136,142  n/a         ``p14_congested_route.rst``
+P17a  P14, gates to sinks       4_cts     -0.45 f    n/a        -2.95      +0.15 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17b  P14, tree options 100 um  4_cts     met f      n/a        0          +0.03 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17c  P14, tree options 60 um   4_cts     met f      n/a        0          -0.06 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17d  P14, port and SRAM bufs   4_cts     -0.36 f    n/a        -2.36      +0.15 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17e  P17d, tree options        4_cts     met f      n/a        0          +0.07 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17f  P17d, leaf balance        4_cts     -0.37 f    n/a        -5.00      +0.15 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17g  P17d, branch balance      4_cts     met f      n/a        0          +0.11 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17h  P17g, groups, repeaters   4_cts     met f      n/a        0          +0.07 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
 ====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at
