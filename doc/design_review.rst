@@ -130,7 +130,12 @@ limit of 0.375 ns of skew and 3.75 ns of insertion. The tree builder balances
 the clock gates' branches against the ungated registers at the register root
 only. The earliest register at ss is one of the vertical filter's, the latest
 one of the labeler's lost flags. The SRAM read clocks stand 0.43 to 0.78 ns
-from their capture registers at ss.
+from their capture registers at ss. Run P17 traced the spread to the clock
+port's 1.6 ns slew, leaves that drove both clock pins of an SRAM across the
+macro, and uneven branches of the builder's H-tree. With a buffer at each
+clock port, a buffered leaf of its own for each SRAM clock pin and early
+branches delayed after the tree, the skew at ss fell to 0.52 ns (0.24 ns at
+ff) and the hold buffers to 470, on placement parasitics (run P17h).
 
 The labeler's pixel queue absorbs the clocks that the decision waits for
 translation walks. Its occupancy is measured, not bounded: a frame can be drawn

@@ -324,10 +324,20 @@ buffers at the root of the register tree balance the two.
 The builder would also put the SRAM clock pins on that macro tree, which in an
 earlier run clocked the SRAMs up to 1.4 ns before their capture registers. The
 pins are therefore taken off the clock net before the tree is built
-(``pre_cts.tcl``). Afterwards each SRAM is joined to the ungated register leaf
-within 400 um whose arrival, with 0.25 ps for each micrometre to the pin,
-comes nearest to the latest arrival at its capture registers
-(``post_cts.tcl``). Both its clocks then see a register's insertion delay.
+(``pre_cts.tcl``). Afterwards each SRAM clock pin gets a ``clkbuf_8`` of its
+own, fed from the input net of the ungated register leaf whose arrival comes
+nearest to the latest arrival at its capture registers, and a second one
+beside the pin where the wire runs over 250 um (``post_cts.tcl``). No
+register leaf then carries an SRAM's wire, which in run P14 made those leaves
+the latest in the design.
+
+Each clock port drives a ``clkbuf_8`` placed beside it, since the port's
+driving cell alone gave 1.6 ns of slew on the wire to the tree. The builder's
+H-tree around the macros leaves its branches up to 0.9 ns apart, so
+``cts_balance.tcl`` then puts a ``clkbuf_2`` ahead of the highest tree cell
+whose registers all arrive more than 0.20 ns before the 97th percentile of
+the clock's arrivals, one round at a time with timing updated between rounds
+(run P17h).
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the registers' mean clock arrival. Setup repair is
@@ -409,5 +419,7 @@ The following points are open.
   nets each in the guides, many of them segments of buffered long nets, and
   the east side channels about 60. Moving the APB pins to the west side
   channel or mirroring ``u_m6`` overflowed more (runs P18 and P19).
-- The builder's balancing leaves 2.43 ns of skew over the ``pix_clk``
-  registers at ss (run P14), against 0.375 ns (section 9).
+- The builder's balancing left 2.43 ns of skew over the ``pix_clk``
+  registers at ss (run P14). Balancing after the tree brings it to 0.52 ns on
+  placement parasitics (run P17h), still over 0.375 ns, with 6.31 ns of
+  insertion delay against 3.75 ns (section 9).

@@ -55,8 +55,8 @@ the kit's typical-only view and is an estimate.
 | Scan shift simulation | every chain shifts | pass on the final netlist of P14 | `scripts/scan_shift_sim.py` |
 | Four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist of P14 | `scripts/four_state_sim.py` |
 | Clock gating coverage | own floor 70% | 74.0% (5,285 of 7,140 flip-flops) | `scripts/clock_gating.py`, run P6 |
-| Clock skew, pix_clk | own limit 0.375 ns | 2.43 ns at ss, 0.95 ns at ff | `scripts/clock_report.tcl`, run P14 tree |
-| Clock insertion, pix_clk | own limit 3.75 ns | 5.09 to 7.53 ns at ss, 1.92 to 2.86 ns at ff | `scripts/clock_report.tcl`, run P14 tree |
+| Clock skew, pix_clk | own limit 0.375 ns | 0.52 ns at ss, 0.24 ns at ff (estimate, placement parasitics); 2.43 ns at ss on the route of P14 | `scripts/clock_report.tcl`, run P17h tree; run P14 |
+| Clock insertion, pix_clk | own limit 3.75 ns | 5.79 to 6.31 ns at ss (estimate, placement parasitics); 5.09 to 7.53 ns at ss in P14 | `scripts/clock_report.tcl`, run P17h tree; run P14 |
 | SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the final database, 0.002 ns of margin at ss on `u_m2` | `flow/scripts/check_sram_capture.tcl`, run P14 |
 | Withdrawn cells | none in any netlist | none from synthesis to the final netlist | `scripts/audit_cells.py`, run P14 |
 | Global route | no overflow | overflow 7,929 after placement, 22,378 after the tree | run P14 |
@@ -88,9 +88,12 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   memories and in the read band, which cannot hold the whole labeler; the
   congested route of P14 leaves 159,565 detailed-routing violations, and
   with them the misses of routing, antennas, slack and electrical limits;
-- the clock tree's skew and insertion delay (2.43 ns and 7.53 ns at ss in run
-  P14), from the tree builder's balancing of gated against ungated branches,
-  and the SRAM read clocks up to 0.78 ns from their capture registers;
+- the clock tree: the post-tree buffering and branch balancing of run P17h
+  brought the skew at ss from 2.43 to 0.52 ns and the hold buffers from 2,512
+  to 470 on placement parasitics, but the skew is still over 0.375 ns, the
+  insertion delay (6.31 ns) over 3.75 ns, 248 clock pins over 150 ps of slew
+  at tt, and one SRAM read clock 0.40 ns from its capture registers; the tree
+  has not yet been routed;
 - starting utilization, which the floorplan rules hold at 31.4%;
 - the labeler's pixel queue and end-of-frame drain, which are measured, not
   bounded;
