@@ -35,8 +35,9 @@ in routing, antennas, timing, clocks and electrical limits, each in
 The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage and mutant figures are from commit `357d02f`, whose RTL is the frozen
 one; the flow figures are from run P14, whose placement and route were made
-with the flow of commit `e2fffd0` (the records in `runs/` say which setting
-each run had). Timing is at ss in the sign-off constraints with placement parasitics, 375 ps
+with the flow of commit `e2fffd0`, and the clock-tree figures marked P17h
+from the tree that the flow of commit `1c58a4a` builds on P14's placement
+(the records in `runs/` say which setting each run had). Timing is at ss in the sign-off constraints with placement parasitics, 375 ps
 uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
 the kit's typical-only view and is an estimate.
 
