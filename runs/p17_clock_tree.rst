@@ -136,3 +136,19 @@ Open points
 - The mean arrival of the port registers and the sign-off 'clocks' check
   were not run. None of these trees was routed, and no figure here comes
   from extracted parasitics.
+
+
+Global route of the P17h tree
+=============================
+
+A global route of P17h's ``4_cts.odb`` with the settings of the flow's
+congested route (the reserves of ``pre_global_route.tcl``, 30 congestion
+iterations, ``-allow_congestion``) overflowed by 12,899, against 22,378 for
+the tree of P14 on the same placement::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          1054840        496209           47.04%            11 /  9 / 12899
+
+The hold buffers that the tree no longer needs account for most of the
+difference. The placement's own overflow (7,929) remains, so the route is
+still not ready for detailed routing.

@@ -42,6 +42,7 @@ P17e  P17d, tree options        4_cts     met f      n/a        0          +0.07
 P17f  P17d, leaf balance        4_cts     -0.37 f    n/a        -5.00      +0.15 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
 P17g  P17d, branch balance      4_cts     met f      n/a        0          +0.11 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
 P17h  P17g, groups, repeaters   4_cts     met f      n/a        0          +0.07 f   n/a       n/a      n/a         ``p17_clock_tree.rst``
+P17h  P17h tree                 5_1 grt   n/a        n/a        n/a        n/a       12,899    n/a      n/a         ``p17_clock_tree.rst``
 P18   P14, APB pins west        3_6 grt   -0.03 f    n/a        n/a        n/a       9,315     n/a      n/a         ``p18_p19_south_pins.rst``
 P19   P18, u_m6 mirrored        3_6 grt   -0.06 f    n/a        n/a        n/a       9,949     n/a      n/a         ``p18_p19_south_pins.rst``
 ====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================

@@ -60,7 +60,7 @@ the kit's typical-only view and is an estimate.
 | Clock insertion, pix_clk | own limit 3.75 ns | 5.79 to 6.31 ns at ss (estimate, placement parasitics); 5.09 to 7.53 ns at ss in P14 | `scripts/clock_report.tcl`, run P17h tree; run P14 |
 | SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the final database, 0.002 ns of margin at ss on `u_m2` | `flow/scripts/check_sram_capture.tcl`, run P14 |
 | Withdrawn cells | none in any netlist | none from synthesis to the final netlist | `scripts/audit_cells.py`, run P14 |
-| Global route | no overflow | overflow 7,929 after placement, 22,378 after the tree | run P14 |
+| Global route | no overflow | overflow 7,929 after placement, 22,378 after the tree of P14, 12,899 after the tree of P17h | runs P14, P17h |
 | Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P14 |
 | Static IR drop | 3% per rail | 0.25% on VDD, 0.27% on VSS (estimate: SRAMs at 6 mW) | `signoff` ir, run P14 |
 | Setup and hold at ss and ff, routed | no negative slack | -14.76 ns setup and -4.10 ns hold at ss, -1.97 ns hold at ff, on the congested route | `signoff` slack, run P14 |
