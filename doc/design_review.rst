@@ -121,7 +121,7 @@ array and the logic around it sit in the arm, and their nets to the read
 band pass the channels of the upper row. APB pins at the west side channel
 and a mirrored pixel queue both overflowed more (9,315 and 9,949, runs P18
 and P19). After the clock tree and hold repair
-the overflow rises to 22,378, and the congested route of that run reached a
+the overflow rises to 22,378 (12,899 with the balanced tree of run P17h), and the congested route of that run reached a
 GDS with 37,431 DRC violations and 2,571 LVS shorts.
 
 The clock tree of run P14 spans 5.09 to 7.53 ns of insertion delay at ss over
