@@ -119,10 +119,14 @@ memories, whose read and write ports face opposite sides of the macro, and in
 the read band, which cannot hold the whole labeler: its 512-bit lost-label
 array and the logic around it sit in the arm, and their nets to the read
 band pass the channels of the upper row. APB pins at the west side channel
-and a mirrored pixel queue both overflowed more (9,315 and 9,949, runs P18
-and P19). After the clock tree and hold repair
-the overflow rises to 22,378 (12,899 with the balanced tree of run P17h), and the congested route of that run reached a
-GDS with 37,431 DRC violations and 2,571 LVS shorts.
+and a mirrored pixel queue alone both overflowed more (9,315 and 9,949, runs P18
+and P19). Mirroring the whole lower row, so that every channel serves one
+write port and one read address, brought the overflow to 6,711 (run P23)
+and left it only over the feature pair and in band B beside it. After the
+clock tree and hold repair the overflow rises to 22,378 in P14 (12,899 with
+the balanced tree of run P17h, 10,617 for the mirrored row in run P21), and
+the congested route of P14 reached a GDS with 37,431 DRC violations and
+2,571 LVS shorts.
 
 The clock tree of run P14 spans 5.09 to 7.53 ns of insertion delay at ss over
 the ``pix_clk`` registers (2.43 ns of skew, 0.95 ns at ff), against an own

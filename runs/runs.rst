@@ -45,6 +45,11 @@ P17h  P17g, groups, repeaters   4_cts     met f      n/a        0          +0.07
 P17h  P17h tree                 5_1 grt   n/a        n/a        n/a        n/a       12,899    n/a      n/a         ``p17_clock_tree.rst``
 P18   P14, APB pins west        3_6 grt   -0.03 f    n/a        n/a        n/a       9,315     n/a      n/a         ``p18_p19_south_pins.rst``
 P19   P18, u_m6 mirrored        3_6 grt   -0.06 f    n/a        n/a        n/a       9,949     n/a      n/a         ``p18_p19_south_pins.rst``
+P20   P14, u_m4 u_m2 MY         3_6 grt   met f      n/a        n/a        n/a       7,047     n/a      n/a         ``p20_p23_lower_row.rst``
+P21   P20, row MY, pins west    3_6 grt   -0.07 f    n/a        n/a        n/a       6,507     n/a      n/a         ``p20_p23_lower_row.rst``
+P21   P21, P17h tree flow       5_1 grt   n/a        n/a        n/a        n/a       10,617    n/a      n/a         ``p20_p23_lower_row.rst``
+P22   P21, channel repeaters    3_6 grt   n/a        n/a        n/a        n/a       10,898    n/a      n/a         ``p20_p23_lower_row.rst``
+P23   P21, pins in channel 1    3_6 grt   met f      n/a        n/a        n/a       6,711     n/a      n/a         ``p20_p23_lower_row.rst``
 ====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at

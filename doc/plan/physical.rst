@@ -88,7 +88,7 @@ The macro slots obey the rules in the following table.
 Rule                                        Value
 ==========================================  =========================================
 Orientation                                 R0, MX, MY or R180, never turned 90 degrees
-Pairs                                       R0 below MX, read faces toward one band
+Pairs                                       R0 or MY below MX or R180, read faces toward one band
 Read band (whole rows between halos)        at least 120 um
 Capture distance, ``dout1`` to register     at most 100 um
 Rows before any other face with used pins   at least 50 um
@@ -111,14 +111,23 @@ each macro after its orientation is applied.
 =====  ==============================  =========  ========  ======  ======
 Macro  Use                             x          y         Orient  Column
 =====  ==============================  =========  ========  ======  ======
-u_m6   labeler pixel queue             60.26      67.26     R0      west
+u_m6   labeler pixel queue             60.26      67.26     MY      west
 u_m0   line buffer, rows y-1 to y-3    60.26      612.36    R0      west
 u_m1   line buffer, rows y-4 to y-6    60.26      1164.36   MX      west
-u_m4   features, bits 31:0             803.62     67.26     R0      middle
+u_m4   features, bits 31:0             803.62     67.26     MY      middle
 u_m5   features, bits 63:32            803.62     612.36    MX      middle
-u_m2   previous-row labels             1546.98    67.26     R0      east
-u_m3   parent table                    1546.98    612.36    MX      east
+u_m2   previous-row labels             1546.98    67.26     MY      east
+u_m3   parent table                    1546.98    612.36    R180     east
 =====  ==============================  =========  ========  ======  ======
+
+The lower row is mirrored (MY) and the parent table turned (R180), so that
+each of these memories has its write controls on its east face, its write
+data at the east end of its write face and its read address toward the
+channel west of it. Every channel then serves the write port of one memory
+and the read address of the next. In R0 the first channel had to carry the
+queue's read address, the lower feature memory's whole write port and the APB
+bus at once, and half of that memory's write data was routed over the macro
+(runs P14 and P23).
 
 The three read bands of the pairs and of ``u_m6`` lie at one height. The bands
 of ``u_m6`` to ``u_m0``, ``u_m4`` to ``u_m5`` and ``u_m2`` to ``u_m3`` span
@@ -413,12 +422,13 @@ The following points are open.
   (section 3.3).
 - The met5 pitch and offset are the platform's until the chip's strap pattern
   is known (section 7).
-- Global routing of the placed block still overflows (7,929 in run P14), over
-  the feature memories and in the read band, which cannot hold the whole
-  labeler (section 6). The channels between the columns carry 110 to 155
-  nets each in the guides, many of them segments of buffered long nets, and
-  the east side channels about 60. Moving the APB pins to the west side
-  channel or mirroring ``u_m6`` overflowed more (runs P18 and P19).
+- Global routing of the placed block still overflows: 6,711 after
+  placement with the mirrored lower row (run P23, 7,929 in run P14) and
+  10,617 after the clock tree (run P21, 12,899 for P14's placement). What is
+  left lies over the two feature memories and in band B beside them, where
+  the labeler fills the rows to 73 to 85% and the band's tracks are used
+  both ways. A repeater in the channel of every macro crossing did not help
+  (run P22), since the detours found no free track in the band either.
 - The builder's balancing left 2.43 ns of skew over the ``pix_clk``
   registers at ss (run P14). Balancing after the tree brings it to 0.52 ns on
   placement parasitics (run P17h), still over 0.375 ns, with 6.31 ns of

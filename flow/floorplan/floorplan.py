@@ -61,11 +61,17 @@ PIN_WIDTH = {"met2": 0.28, "met3": 0.3}
 # east stay in the south band, packed against the east edge, so the labels
 # sit below the notch and spare width widens the channel beside the line
 # buffer.
+# In west-stack the lower row is mirrored (MY), so that each memory's write
+# port faces the channel east of it and its read address the channel west of
+# it. In R0 the queue's read address, the lower feature memory's write port
+# and the APB pins all needed the first channel, and half of that memory's
+# write data crossed the macro instead (runs P14 and P23). The upper label
+# memory is turned the same way, so its write port uses the east side channel.
 ARRANGEMENTS = {
     "west-stack": [
-        ("west", [("u_m6", "R0"), ("u_m0", "R0"), ("u_m1", "MX")]),
-        ("east", [("u_m4", "R0"), ("u_m5", "MX")]),
-        ("east", [("u_m2", "R0"), ("u_m3", "MX")]),
+        ("west", [("u_m6", "MY"), ("u_m0", "R0"), ("u_m1", "MX")]),
+        ("east", [("u_m4", "MY"), ("u_m5", "MX")]),
+        ("east", [("u_m2", "MY"), ("u_m3", "R180")]),
     ],
     "two-pairs-west": [
         ("west", [("u_m4", "R0"), ("u_m5", "MX"), ("u_m0", "R0"), ("u_m1", "MX")]),

@@ -36,8 +36,10 @@ The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage and mutant figures are from commit `357d02f`, whose RTL is the frozen
 one; the flow figures are from run P14, whose placement and route were made
 with the flow of commit `e2fffd0`, and the clock-tree figures marked P17h
-from the tree that the flow of commit `1c58a4a` builds on P14's placement
-(the records in `runs/` say which setting each run had). Timing is at ss in the sign-off constraints with placement parasitics, 375 ps
+from the tree that the flow of commit `1c58a4a` builds on P14's placement.
+The global-route figures of runs P21 and P23 come from the floorplans of
+their record, of which P23's is the flow's from the commit that adds that
+record (the records in `runs/` say which setting each run had). Timing is at ss in the sign-off constraints with placement parasitics, 375 ps
 uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
 the kit's typical-only view and is an estimate.
 
@@ -60,7 +62,7 @@ the kit's typical-only view and is an estimate.
 | Clock insertion, pix_clk | own limit 3.75 ns | 5.79 to 6.31 ns at ss (estimate, placement parasitics); 5.09 to 7.53 ns at ss in P14 | `scripts/clock_report.tcl`, run P17h tree; run P14 |
 | SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the final database, 0.002 ns of margin at ss on `u_m2` | `flow/scripts/check_sram_capture.tcl`, run P14 |
 | Withdrawn cells | none in any netlist | none from synthesis to the final netlist | `scripts/audit_cells.py`, run P14 |
-| Global route | no overflow | overflow 7,929 after placement, 22,378 after the tree of P14, 12,899 after the tree of P17h | runs P14, P17h |
+| Global route | no overflow | overflow 6,711 after placement (P23) and 10,617 after the tree (P21) with the mirrored lower row; 7,929 and 22,378 in P14 | runs P21, P23, P14 |
 | Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P14 |
 | Static IR drop | 3% per rail | 0.25% on VDD, 0.27% on VSS (estimate: SRAMs at 6 mW) | `signoff` ir, run P14 |
 | Setup and hold at ss and ff, routed | no negative slack | -14.76 ns setup and -4.10 ns hold at ss, -1.97 ns hold at ff, on the congested route | `signoff` slack, run P14 |
@@ -84,11 +86,15 @@ and one whole sign-off run of it in both modes at ss, tt and ff is recorded
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
-- routing: the placement overflows global routing (7,929 after placement and
-  22,378 after the clock tree in run P14), mostly over the two feature
-  memories and in the read band, which cannot hold the whole labeler; the
-  congested route of P14 leaves 159,565 detailed-routing violations, and
-  with them the misses of routing, antennas, slack and electrical limits;
+- routing: the placement overflows global routing. With the lower row of
+  memories mirrored, the overflow fell to 6,711 after placement (run P23,
+  7,929 in P14) and 10,617 after the clock tree (run P21, 12,899 for P14's
+  placement with the same tree), and all of it now lies over the two feature
+  memories and in the read band beside them, which cannot hold the whole
+  labeler at a routable density. The congested route of P14 leaves 159,565
+  detailed-routing violations, and with them the misses of routing,
+  antennas, slack and electrical limits; the sign-off figures are still
+  those of P14's floorplan;
 - the clock tree: the post-tree buffering and branch balancing of run P17h
   brought the skew at ss from 2.43 to 0.52 ns and the hold buffers from 2,512
   to 470 on placement parasitics, but the skew is still over 0.375 ns, the
