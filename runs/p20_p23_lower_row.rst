@@ -119,15 +119,27 @@ Diagnosis
 
 Band B is 2,290 um long and 128 um high, and the labeler (about 210,000 um2
 with its repair buffers) fills it to 73 to 85% between x 900 and 2,000 um.
-Its horizontal tracks (met1 and met3) also carry every net between the
-feature, label and parent logic along the band, and the channels carry the
-write ports. Where the feature pair sits in the middle, the band is full
-both ways, and the nets that cannot pass go over the memories. Lower
-density (P11) or a denser band (P15) moved the labeler's overflow into the
-arm and made more crossings. The remaining overflow needs less logic or
-fewer wires in the band beside the feature memories.
+The guides of P23 were cut across the band at four points, counting the
+nets that pass each cut on met1 and met3 between y 490 and 606 um:
 
+==========  ======  ==============================
+Cut x (um)  Nets    Guide rows, met1 / met3
+==========  ======  ==============================
+400         230     172 / 102
+1,000       335     216 / 196
+1,450       333     220 / 215
+1,900       333     245 / 203
+==========  ======  ==============================
 
+Of the 333 nets at x = 1,450 um, 158 join only unnamed gates and 54 more
+touch the decision unit's registers, whose 132,500 um2 are spread from
+x 600 to 2,100 um along the band (53,000 um2 more sit in the arm). The
+decision unit is one tightly connected block drawn out into a ribbon about
+18 times as long as it is high, so its own nets fill the band's horizontal
+tracks from end to end, and the write nets of the feature pair, which must
+run along the band to reach a channel, find none. Lower density (P11) or a
+denser band (P15) moved the overflow rather than removed it. The remaining
+overflow needs the decision unit in a compact region, or less logic in it.
 Not checked
 ===========
 

@@ -428,7 +428,10 @@ The following points are open.
   left lies over the two feature memories and in band B beside them, where
   the labeler fills the rows to 73 to 85% and the band's tracks are used
   both ways. A repeater in the channel of every macro crossing did not help
-  (run P22), since the detours found no free track in the band either.
+  (run P22), since the detours found no free track in the band either. About
+  330 nets cross the band at every point between x 1,000 and 1,900 um, most
+  of them the decision unit's own, which is spread along the band. The next
+  step is a compact region for the decision unit, or less logic in it.
 - The builder's balancing left 2.43 ns of skew over the ``pix_clk``
   registers at ss (run P14). Balancing after the tree brings it to 0.52 ns on
   placement parasitics (run P17h), still over 0.375 ns, with 6.31 ns of
