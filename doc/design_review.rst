@@ -126,7 +126,11 @@ and left it only over the feature pair and in band B beside it. After the
 clock tree and hold repair the overflow rises to 22,378 in P14 (12,899 with
 the balanced tree of run P17h, 10,617 for the mirrored row in run P21), and
 the congested route of P14 reached a GDS with 37,431 DRC violations and
-2,571 LVS shorts.
+2,571 LVS shorts. The same route of the mirrored row, made from a clean
+checkout in run P24, left 12,122 of overflow after the tree, 23,658 DRC
+violations and 2,541 LVS shorts. About 330 nets cross band B at every point
+along the labeler, most of them the decision unit's own, so the band is full
+both ways beside the feature pair.
 
 The clock tree of run P14 spans 5.09 to 7.53 ns of insertion delay at ss over
 the ``pix_clk`` registers (2.43 ns of skew, 0.95 ns at ff), against an own

@@ -50,6 +50,9 @@ P21   P20, row MY, pins west    3_6 grt   -0.07 f    n/a        n/a        n/a  
 P21   P21, P17h tree flow       5_1 grt   n/a        n/a        n/a        n/a       10,617    n/a      n/a         ``p20_p23_lower_row.rst``
 P22   P21, channel repeaters    3_6 grt   n/a        n/a        n/a        n/a       10,898    n/a      n/a         ``p20_p23_lower_row.rst``
 P23   P21, pins in channel 1    3_6 grt   met f      n/a        n/a        n/a       6,711     n/a      n/a         ``p20_p23_lower_row.rst``
+P24   clean checkout b77124a    4_cts     +0.02 f    n/a        n/a        +0.09 f   n/a       n/a      n/a         ``p24_clean_checkout.rst``
+P24   clean checkout b77124a    5_1 grt   -10.88 fg  n/a        n/a        -4.34 fg  12,122    n/a      n/a         ``p24_clean_checkout.rst``
+P24   clean checkout b77124a    6_final   -19.14     n/a        n/a        -4.79     12,122    114,021  644,440     ``p24_clean_checkout.rst``
 ====  ========================  ========  =========  =========  =========  ========  ========  =======  ==========  ========================
 
 The netlists of P4 and P5 were synthesized from the commits named, at
@@ -63,7 +66,9 @@ global routing with routing parasitics. P8's first
 global route at the first layer reserves (0.45, 0.35, 0.10 and 0.10)
 stopped with an overflow of 188,941, and the row is the second, at 0.20,
 0.20, 0.05 and 0.05. P9's setup after its tree was -0.94 ns in the flow's
-figures. Rows P10 to P13 give the flow's setup figures after the repair that
+figures. P24's last row gives the sign-off's figures at ss in ``func`` on the
+congested route (extracted parasitics), its DRC column the router's count
+after its one iteration, and its area the sign-off's cell area. Rows P10 to P13 give the flow's setup figures after the repair that
 follows detailed placement, before the tree, and the overflow of a global
 route of that database.
 
