@@ -101,7 +101,15 @@ Its figures include 133.7 mW at the workload, 644,440 um2 of cells and 3.53
 m of wire. Power and IR drop rest on the SRAMs' estimated 6 mW and are
 estimates. The worst setup path (``u_steer`` orientation 4, -19.14 ns at ss)
 runs through net ``_000537_``, whose antenna ratio of 3,023 on met3 shows a
-detour of the congested route. RECORD_RESULT
+detour of the congested route.
+
+The sign-off was then run again on the same database with ``--record``
+(40 minutes), which wrote these figures to ``runs/signoff.csv`` in place of
+P14's. Its checks gave the same results, and its last line was::
+
+    SIGNOFF OPEN dde (not signed off): 21 passed; open: routing, antenna, drc,
+    lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+    levels, faults, record
 
 
 Not checked
