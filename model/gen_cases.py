@@ -924,6 +924,94 @@ def exhaustion_shape(map_height, map_width):
     return grid
 
 
+# Deadline frame: pair bands, staircase and comb
+DEADLINE_BANDS = 3
+DEADLINE_PERIOD = 9
+DEADLINE_LEGS = 24
+DEADLINE_COMB_ROWS = 12
+
+
+def deadline_shape(map_width=506):
+    """A frame whose summary is due shortly before the 2,048-clock limit.
+
+    Three bands of pair groups close the map, and each band row is read by
+    the spine row of the next band or by the last map row. A group holds a
+    leg that loses to its neighbour leg through a short bar, and four
+    columns further a lone pixel that loses to the tooth on its right, so
+    the next row reads a lost label, two roots, a gap and a second lost
+    label. Both lost labels miss the translation cache. The root behind the
+    first lost label goes ahead beside its link, so four translated entries
+    wait when the second walk starts and the decision does not wait for it.
+    Passing one entry a clock instead leaves three, and the decision waits
+    one more clock in every group. The bands hold 150 groups.
+
+    A staircase of legs at the right end, joined in the last band row, is
+    walked from its far end after the frame's last map pixel, and a comb at
+    the top takes the labels left over, so the frame uses all 511 labels
+    and pass two folds nearly all of them.
+
+    The placement rests on the RTL's timing, not on the model, whose clock
+    counts are estimates. The model decides the frame without a queue
+    overflow (385 pixels at most) but puts the summary 2,232 clocks after
+    the last input pixel. The block testbench, built as make worst-case
+    builds it, measured 1,974 clocks and a queue occupancy of 217 pixels.
+    With a root no longer passed beside the entry in front of it, the same
+    build measured 2,123 clocks and 315 pixels. A timing change of the
+    labeler can move either figure.
+    """
+    map_height = DEADLINE_COMB_ROWS + DEADLINE_LEGS + 6
+    grid = np.zeros((map_height, map_width), dtype=np.int64)
+    last_band_row = map_height - 2
+    right = map_width - 2 * DEADLINE_LEGS - 4
+
+    # pair bands
+    spine = last_band_row - 4 - 5 * (DEADLINE_BANDS - 1)
+    for band in range(DEADLINE_BANDS):
+        top_row = spine + 5 * band
+        band_row = top_row + 4
+        grid[top_row, :right] = 1
+        for column in range(0, right - 7 + 1, DEADLINE_PERIOD):
+            grid[top_row + 1:band_row, column + 2] = 1
+            grid[top_row + 2:band_row, column] = 1
+            grid[band_row, column:column + 3] = 1
+            grid[top_row + 1:band_row, column + 6] = 1
+            grid[band_row, column + 4:column + 6] = 1
+    grid[spine, 0] = 2
+    grid[map_height - 1, :] = 1
+
+    # staircase joined in the last band row
+    first_leg = right + 2
+    for leg in range(DEADLINE_LEGS):
+        grid[last_band_row - leg - 1:last_band_row, first_leg + 2 * leg] = 1
+    grid[last_band_row, first_leg:first_leg + 2 * DEADLINE_LEGS - 1] = 1
+    grid[last_band_row, first_leg] = 2
+
+    # comb of the labels left over
+    legs = LABEL_LAST - deadline_labels(grid)
+    grid[0:DEADLINE_COMB_ROWS - 4, 0:2 * legs:2] = 1
+    grid[DEADLINE_COMB_ROWS - 4, 0:2 * legs - 1] = 1
+    grid[0, 0] = 2
+    return grid
+
+
+def deadline_labels(grid):
+    from dde_model import labeler
+    height, width = grid.shape
+    rows = [[(int(klass), 0, 0, 0) for klass in row] for row in grid]
+    pass_one, _, _, _ = labeler.run_pass_one(rows, height, width, top.package_value("N_ORIENT"), width + 6)
+    return pass_one.next_label - 1
+
+
+def check_deadline(grid):
+    """The model must decide the whole deadline frame with every label used."""
+    from dde_model import labeler
+    height, width = grid.shape
+    rows = [[(int(klass), 0, 0, 0) for klass in row] for row in grid]
+    _, stats = labeler.label_frame(rows, {"width": width + 6})
+    if stats["queue_overflow"] or stats["exhausted"] or stats["labels_used"] != LABEL_LAST:
+        raise RuntimeError("deadline frame is not decided whole with every label used")
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -1520,7 +1608,8 @@ def run_frame512(generator):
 
 def run_exhaustion(generator):
     """Label counts: none, more than 511, all 511 with lost labels at the
-    bitmap's group edges, and a queue overflow."""
+    bitmap's group edges, all 511 with the summary due shortly before its
+    limit, and a queue overflow."""
     run = Run("exhaustion", 200_000)
     run.timed()
 
@@ -1555,6 +1644,18 @@ def run_exhaustion(generator):
     # every label handed out, lost labels at the bitmap's group edges
     grid = group_edge_shape()
     check_group_edges(grid)
+    pixels = shape_pixels(grid)
+    shapes = shape_config(512, pixels.shape[0])
+    check_shape(pixels, shapes, grid)
+    run.configure(shapes)
+    run.frame(pixels)
+    run.wait_sent()
+    run.wait_output()
+    run.check_status()
+
+    # every label used, and the summary due shortly before its limit
+    grid = deadline_shape()
+    check_deadline(grid)
     pixels = shape_pixels(grid)
     shapes = shape_config(512, pixels.shape[0])
     check_shape(pixels, shapes, grid)
