@@ -256,6 +256,7 @@ ECO_PARASITICS   ?= $(BUILD)/signoff/parasitics
 ECO_BUILD        := $(BUILD)/eco
 ECO_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -274,11 +275,16 @@ $(STAMP_ECO): $(STAMP_FINAL)
 	mkdir -p $(ECO_BUILD)
 	$(call eco_parasitics,ss_100C_1v60)
 	$(call eco_parasitics,ff_n40C_1v95)
+	$(call eco_parasitics,tt_025C_1v80)
 	ECO_THREADS=$(ECO_THREADS) ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS) ECO_SDC=$(ECO_SDC) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLOW_LIBS="$(VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	ECO_FAST_LIBS="$(VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	ECO_TYP_LIBS="$(VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
 	ECO_SPEF_SLOW=$(ECO_BUILD)/ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_BUILD)/ff_n40C_1v95.spef \
+	ECO_SPEF_TYP=$(ECO_BUILD)/tt_025C_1v80.spef \
+	ECO_SIGNAL_LAYERS=$(call orfs_value,MIN_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
+	ECO_CLOCK_LAYERS=$(call orfs_value,MIN_CLK_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
 	ECO_RC_TCL=$(VIEWS)/sky130hd/setRC.tcl ECO_DONT_USE="$(call orfs_value,DONT_USE_CELLS)" \
 	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
 	  openroad -exit -no_init -no_splash flow/scripts/eco.tcl > $(ECO_BUILD)/eco.log
@@ -438,8 +444,13 @@ ci: bench views audit-selftest synth floorplan globalplace place-check gate-self
 	$(MAKE) --no-print-directory four-state NETLIST=$(RESULTS)/1_2_yosys.v
 
 # The ECO mends a routed database that its global route left clean. A
-# congested route (ROUTE_CONGESTED=1) is signed off as the flow left it.
+# congested route (ROUTE_CONGESTED=1), or any route with ECO=0, is signed
+# off as the flow left it.
 ifeq ($(ROUTE_CONGESTED),1)
+ECO := 0
+endif
+ECO ?= 1
+ifeq ($(ECO),0)
 SIGNED_STAGE := 6_final
 SIGNED_STAMP := $(STAMP_FINAL)
 else
