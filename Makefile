@@ -56,7 +56,7 @@ HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/cts_balance.tcl)
 HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED)$(ROUTE_ITERATIONS),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl)
 HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
-HASH_ECO       := $(call chain_hash,$(HASH_FINAL),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl)
+HASH_ECO       := $(call chain_hash,$(HASH_FINAL),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
 
 STAMP_VIEWS     := $(STAMPS)/views-$(HASH_VIEWS)
 STAMP_SYNTH     := $(STAMPS)/synth-$(HASH_SYNTH)
@@ -282,7 +282,7 @@ $(STAMP_ECO): $(STAMP_FINAL)
 	ECO_FAST_LIBS="$(VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
 	ECO_TYP_LIBS="$(VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
 	ECO_SPEF_SLOW=$(ECO_BUILD)/ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_BUILD)/ff_n40C_1v95.spef \
-	ECO_SPEF_TYP=$(ECO_BUILD)/tt_025C_1v80.spef \
+	ECO_SPEF_TYP=$(ECO_BUILD)/tt_025C_1v80.spef ECO_GRT_TCL=flow/scripts/pre_global_route.tcl \
 	ECO_SIGNAL_LAYERS=$(call orfs_value,MIN_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
 	ECO_CLOCK_LAYERS=$(call orfs_value,MIN_CLK_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
 	ECO_RC_TCL=$(VIEWS)/sky130hd/setRC.tcl ECO_DONT_USE="$(call orfs_value,DONT_USE_CELLS)" \

@@ -47,12 +47,12 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typ  $::env(ECO_SPEF_TYP)
 
 # The routers of this session read none of the flow's settings, so the
-# flow's layer range is set again: signals and clocks stay on met1 to met4
-# as the requirements ask. The flow's layer adjustments are left out, since
-# with them the incremental route of about 3,200 nets through the routed
-# wires overflowed and stopped with GRT-0232 after 20 minutes.
+# flow's layer range and adjustments are set again: signals and clocks stay
+# on met1 to met4 as the requirements ask. Without the adjustments the
+# detailed route of the changed nets stalled near 550 violations, most of
+# them met1 shorts in the read band (run E4).
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(ECO_GRT_TCL)
 
 puts "ECO before"
 report_worst_slack -max
@@ -266,7 +266,7 @@ set markers [route_changes $output]
 
 # Nets that the route made longer than their guides can break the rule
 # again; each round repairs them on the detailed wires and routes again.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode -ratio_margin $antenna_margin
   set markers [route_changes $output]
