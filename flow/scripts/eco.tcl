@@ -142,7 +142,8 @@ proc clock_pins_over {limit} {
   return $over
 }
 
-set over [clock_pins_over $clock_slew_limit]
+set split_clocks [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : 1}]
+set over [expr {$split_clocks ? [clock_pins_over $clock_slew_limit] : [dict create]}]
 set clock_buffers 0
 dict for {net pins} $over {
   set xs {}
@@ -163,8 +164,10 @@ dict for {net pins} $over {
   set slews [lmap pin $pins { typical_slew $pin }]
   utl::info FLW 65 "[llength $pins] clock pins of $net behind eco_clkbuf_$clock_buffers, typical slew now at most [format %.3f [tcl::mathfunc::max {*}$slews]] ns"
 }
-set left [clock_pins_over $clock_slew_limit]
-utl::info FLW 66 "[dict size $over] clock nets split; clock pins over [format %.3f $clock_slew_limit] ns at typical: [llength [concat {*}[dict values $over]]] before, [llength [concat {*}[dict values $left]]] after (estimated)"
+if {$split_clocks} {
+  set left [clock_pins_over $clock_slew_limit]
+  utl::info FLW 66 "[dict size $over] clock nets split; clock pins over [format %.3f $clock_slew_limit] ns at typical: [llength [concat {*}[dict values $over]]] before, [llength [concat {*}[dict values $left]]] after (estimated)"
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout; then timing
@@ -172,7 +175,9 @@ utl::info FLW 66 "[dict size $over] clock nets split; clock pins over [format %.
 # Nothing repaired the electrical limits after the tree: the route's diodes
 # and detours left 4,193 pins over the slew limit at ss (run P34). The
 # resizer estimates the new nets from their placement (EST-0027).
-repair_design
+if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+  repair_design
+}
 
 # Unbuffering and rebuffering rebuild a net from the routed database's own
 # guides, which stopped repair with RSZ-0074 or a crash in the global router,
