@@ -271,7 +271,10 @@ set markers [route_changes $output]
 
 # Nets that the route made longer than their guides can break the rule
 # again; each round repairs them on the detailed wires and routes again.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+# No round runs by default: after the ECO's route, the diodes' global route
+# left guides that the detailed router refused (DRT-0352, runs E6 and P36),
+# and the stage ended without a database.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode -ratio_margin $antenna_margin
   set markers [route_changes $output]
