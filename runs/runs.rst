@@ -104,6 +104,10 @@ Q1    P33 route, 7 iterations   5_2       n/a        n/a        n/a        n/a  
 P34   clean checkout 1a9e98b    5_1 grt   -1.22 g    n/a        n/a        0.03 g    224       n/a      n/a         ``p34_p35_route.rst``
 P34   P34, eight iterations     6_final   -1.86      n/a        n/a        0.03      224       1,063    578,210     ``p34_p35_route.rst``
 P35   P34, flow's route, ECO    5_2       n/a        n/a        n/a        n/a       224       15       n/a         ``p34_p35_route.rst``
+P36   clean checkout c371b0a    6_final   -1.85      n/a        n/a        0.03      224       15       578,206     ``p36_eco.rst``
+E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
+E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
+E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
 C11   F20d, clock trunk         4_cts     -1.13 f    n/a        -11.73     +0.08 f   n/a       n/a      634,825     ``c11_clock_trunk.rst``
 C12   C11, 500 um regions       4_cts     -1.02 f    n/a        -3.71      +0.10 f   n/a       n/a      632,258     ``c11_clock_trunk.rst``
 C13   C11, balance chains       4_cts     -1.13 f    n/a        -4.13      +0.08 f   n/a       n/a      634,870     ``c11_clock_trunk.rst``
@@ -142,3 +146,8 @@ with hold as the worst corner's (tt) and the router's own count after its
 eighth iteration.
 P35's DRC column is the router's count after the flow's 20 iterations; its
 ECO stage was stopped in its antenna round.
+P36's row gives the sign-off's figures on the flow's final database, with
+the router's own count after 20 iterations. Rows marked e give the ECO
+stage's own estimate at ss after its repair (both corners, extracted
+parasitics of the nets that kept their pins), and their DRC column the
+router's count where the ECO's route ended or was stopped.

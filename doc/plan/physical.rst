@@ -297,7 +297,7 @@ arrangement grew from 437,353 um2 at synthesis to 668,000 um2 after the clock
 tree (run P25), which is 70% of these rows, against 48% in the outline
 declared at RTL freeze, where global routing already overflowed. Section 4.1
 breaks the growth down. Each arrangement is judged at placement and at global
-routing after the clock tree, and section 11 gives the runs.
+routing after the clock tree, and section 12 gives the runs.
 
 3.5 Spread at the declared outline
 ----------------------------------
@@ -686,7 +686,44 @@ The figures of the check on the block's placed database are recorded with the
 run that makes them.
 
 
-11. Open Points
+11. Routing and ECO
+===================
+
+Signals and clocks are routed on met1 to met4, clocks from met3 in the
+global route. The global router reserves 20% of met1 and met2 and 5% of met3
+and met4, keeps what overflow remains, and repairs antennas in five rounds
+with a 30% margin to the rule. Detailed routing then runs the flow's 20
+iterations. Nothing repairs timing between the tree and the route, because
+on an overflowing route that repair took 25 minutes for 42,000 nets.
+
+The ECO stage works on the routed database with the sign-off's extracted
+parasitics at ss, ff and tt. Its steps are listed in the following table.
+
+==========================  ==============================================  =======
+Step                        Action                                          Default
+==========================  ==============================================  =======
+Antennas                    nets over the rule on the detailed wires get    on
+                            diodes with a 20% margin
+Clock-pin slew              clock pins over 140 ps at tt go behind a        off
+                            ``clkbuf_8`` at the centre of their pins
+Electrical limits           ``repair_design`` for slew, capacitance and     off
+                            fanout
+Setup                       sizing and pin swaps, 0.2 ns margin             on
+Hold                        buffers, 0.05 ns margin                         on
+Route                       unchanged cells locked, changed nets rewired,   on
+                            at most 40 detailed-routing iterations
+Antennas again              rounds of diodes and routing                    off
+==========================  ==============================================  =======
+
+The clock-pin step and the electrical repair are off because with them the
+ECO changed 1,808 cells and 3,211 nets, most in the read band, and their
+detailed route stalled near 550 violations (runs E3 and E5). Without them
+910 cells and 646 nets changed and the route ended clean after 16
+iterations (run E6). Setup repair does not buffer, because rebuffering a
+routed net stopped on RSZ-0074 or in the global router.
+
+
+12. Open Points
 ===============
 
 The following points are open.

@@ -63,7 +63,7 @@ the kit's typical-only view and is an estimate.
 | Pixel queue | no pixel of a legal frame lost | the adversarial queue frame fills the 448-pixel queue at map pixel 65,874, a miss | `make worst-case` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench`, P34 and commit `c9029eb` |
 | Coverage | 90% lines and branches | 99.3% lines, 96.7% branches | `signoff run --only coverage`, commit `c9029eb` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (one survivor argued equivalent, one changing timing only) | `signoff run --only mutants`; tests/cases/README.rst |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor argued equivalent); the timing-only mutant is caught by a frame that the RTL meets by 74 clocks of 2,048 | `signoff run --only mutants`, run P36; tests/cases/README.rst |
 | Cells | about 38,000 (ceiling 76,000) | 59,809 cells, 413,081 um2 at synthesis (64,630 and 437,353 at RTL freeze) | run P34 synthesis |
 | Outline | bounding box at most 3,642,000 um2 | 4,161,456 um2; the locked outline overflows by 52,690 to 63,428 in three arrangements | runs P27 to P29 |
 | Starting utilization | 45% | 31.4% in the declared outline | RTL freeze, doc/plan.rst |
@@ -105,7 +105,7 @@ GDS of a congested route, the own checks and one whole sign-off run in both
 modes at ss, tt and ff (runs P24 and P32, `runs/signoff.csv`); the crossing entries
 match its final netlist. The hand-off views (`make handoff`) and their own
 check, with the check seen to fail on a moved pin and a changed arc. Surviving
-mutants got better tests (28 of 30 and 20 of 20 killed). The cell-area growth
+mutants got better tests (29 of 30 and 20 of 20 killed). The cell-area growth
 from synthesis is broken down by class, and the placer no longer keeps its
 early resizer changes (5.9% less area, run P31).
 
