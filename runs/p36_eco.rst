@@ -128,3 +128,69 @@ signoff`` of P36 with the ECO stage (commit ``d326086``) stopped in the same
 way. The round is now off by default, and the stage writes its database
 after the clean route with the nets that still break the rule left to the
 sign-off.
+
+
+3. Sign-Off after the ECO Stage
+===============================
+
+``make signoff`` at commit ``9b3d21b`` ran the ECO stage on P36's final
+database at eight threads. Its steps and route repeated E6's counts to the
+clean route after iteration 15::
+
+    [INFO FLW-0061] 910 cells new, resized or moved; wires of 646 nets removed
+    [INFO FLW-0062] detailed route: 0 DRC markers
+    [INFO ANT-0002] Found 36 net violations.
+
+The sign-off of the ECO database ended ``SIGNOFF FAIL`` with routing, DRC
+and LVS failed only on their pending rows, under which nothing failed any
+more. The rows were removed and the others given P36's figures (commit
+``75119a5``), and a ``--record`` run on the same database wrote
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN dde (not signed off): 23 passed; open: antenna, slack,
+    clocks, electrical, goals
+ The figures are listed below against the flow's
+database.
+
+==========================================  ==============  ==============
+Check                                       P36, 6_final    P36, 7_eco
+==========================================  ==============  ==============
+Routing rule violations, shorts             15, 3           none
+DRC violations                              4               none
+LVS                                         3 shorts        clean
+Antenna nets                                120             36
+Setup at ss, ``func``                       -1.85 ns, 138   -2.52 ns, 68
+                                            endpoints       endpoints
+Output setup at ss                          -1.82 ns        -0.02 ns
+Hold at ss, tt, ff                          +0.17, +0.03,   +0.24, +0.06,
+                                            +0.05 ns        +0.04 ns
+Slew over 0.5 ns at ss                      4,166 pins      4,626 pins
+Capacitance at ss                           29 pins         29 pins
+Clock-pin slew at tt over 150 ps            167 pins        171 pins
+Cell area                                   578,206 um2     581,074 um2
+Placed cells                                69,170          69,811
+==========================================  ==============  ==============
+
+The route of the changed nets closed the layout classes, and sizing cleared
+the record outputs, but the worst setup path became worse. It runs from
+``u_labeler.u_features.c_from_w1`` through a chain of ten repair buffers on
+a wide select and a second chain of ten along the wire to
+``u_labeler.u_rows.u_m2`` (``addr0``). One net of the second chain (``net34457``) is
+among the 36 that still break the antenna rule. The stage's estimate
+(-0.96 ns) took the extracted parasitics of the nets as they were before
+the diodes and the reroute, so it missed what both added. The 641 diodes
+also add load where the slew was already over the limit. The
+own checks on the ECO database: the SRAM capture check, clock gating, the
+cell audit, the scan shift simulation and both four-state runs passed, the
+clock report failed at ss on insertion alone (5.66 to 5.98 ns, skew
+0.317 ns) and passed at ff, and ``make worst-case`` failed as before.
+
+
+4. Not Checked
+==============
+
+The hand-off views were not rebuilt from this database. No second ECO
+round ran, so the setup loss on the row labels' address path was not
+traced to a single cause, and the clock-pin split and ``repair_design``
+were not tried on their own. The diodes on setup-critical SRAM inputs were
+not counted apart.

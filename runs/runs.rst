@@ -105,6 +105,7 @@ P34   clean checkout 1a9e98b    5_1 grt   -1.22 g    n/a        n/a        0.03 
 P34   P34, eight iterations     6_final   -1.86      n/a        n/a        0.03      224       1,063    578,210     ``p34_p35_route.rst``
 P35   P34, flow's route, ECO    5_2       n/a        n/a        n/a        n/a       224       15       n/a         ``p34_p35_route.rst``
 P36   clean checkout c371b0a    6_final   -1.85      n/a        n/a        0.03      224       15       578,206     ``p36_eco.rst``
+P36   P36, ECO, lean            7_eco     -2.52      n/a        n/a        0.04      224       0        581,074     ``p36_eco.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -146,8 +147,9 @@ with hold as the worst corner's (tt) and the router's own count after its
 eighth iteration.
 P35's DRC column is the router's count after the flow's 20 iterations; its
 ECO stage was stopped in its antenna round.
-P36's row gives the sign-off's figures on the flow's final database, with
-the router's own count after 20 iterations. Rows marked e give the ECO
+P36's rows give the sign-off's figures on the flow's final database, with
+the router's own count after 20 iterations, and on the ECO's database,
+with the ECO route's count and hold as the worst corner's (ff). Rows marked e give the ECO
 stage's own estimate at ss after its repair (both corners, extracted
 parasitics of the nets that kept their pins), and their DRC column the
 router's count where the ECO's route ended or was stopped.

@@ -2,16 +2,16 @@ name,figure,value
 dde,bench_map_latency_cycles,18
 dde,bench_pixels_per_clock,1
 dde,bench_record_latency_cycles,124
-dde,cell_area_um2,578206
+dde,cell_area_um2,581074
 dde,core_area_um2,4.1166e+06
 dde,die_area_um2,4.16146e+06
 dde,excepted_endpoints,516
 dde,exceptions,12
-dde,hold_slack_ns,0.033427
+dde,hold_slack_ns,0.043203
 dde,max_delays_ns,12.5
 dde,period_ns,12.5
-dde,power_mw,128.191
-dde,setup_slack_ns,-1.85651
+dde,power_mw,128.232
+dde,setup_slack_ns,-2.52086
 dde,synth_cells,59809
 dde,timed_endpoints,31976
-dde,wire_length_um,2.70166e+06
+dde,wire_length_um,2.7083e+06

@@ -740,8 +740,10 @@ The following points are open.
   were spread (section 3.5), the decision unit lost 18,373 um2 and the met4
   straps were spread (section 7.1). Under the reserves of a routable
   sky130hd block it still overflows by 19,933, most of it in the read band
-  and over the feature memories beside it, where eight detailed-routing
-  iterations left 1,063 violations. Giving the labeler's pass-one core the
+  and over the feature memories beside it. The flow's 20 detailed-routing
+  iterations leave 15 violations there, and the ECO's route of the changed
+  nets ends clean (run P36), but the ECO's electrical repair and clock-pin
+  split do not fit into it (section 11). Giving the labeler's pass-one core the
   court instead (runs P30 and D3) overflowed by 26,541 or more.
 - The locked outline of 3,642,000 um2 overflows by 52,690 to 63,428 in the
   three arrangements of section 3.4 (runs P27 to P29), and the flow keeps
