@@ -47,7 +47,7 @@ drop, simulation, equivalence, crossings, placement and the grid pass.
 
 The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage and mutant figures are from the sign-off runs of P36. Placement and
-global-route figures are from run P34, whose stages P36 repeated exactly,
+global-route figures are from run P34, whose route P36 repeated count for count,
 and the routed and sign-off figures from P36 after the ECO stage (the
 `--record` run on commit `75119a5`). Rows that name P33 or earlier were not
 measured again. Timing is at ss in the sign-off constraints, 375 ps of
@@ -85,7 +85,7 @@ the kit's typical-only view and is an estimate.
 | Slew and capacitance | Liberty's and the constraints' limits | 4,626 pins over 0.5 ns and 29 over capacitance at ss; the ECO's electrical repair is off (runs E3, E5) | `signoff` electrical, run P36 |
 | Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | 171 of 7,015 clock pins over 150 ps (worst 480 ps); port registers pass | `signoff` clocks, run P36 |
 | Power | none set | 128.2 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P36 |
-| CI time | aim of 20 minutes | about 11 minutes (664 s) | CI dry run of commit `9b3d21b` |
+| CI time | aim of 20 minutes | about 11 to 14 minutes (664 s and 812 s) | CI dry runs of commits `9b3d21b` and `6871ba3` |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | pins, supplies, obstructions and constraints pass; model port slacks within 3.8 ps at ss and 1.3 ps at ff | `scripts/check_handoff.py`, run H4 on P32's final database |
 
 ## What is closed and what is open
