@@ -48,6 +48,14 @@ KIT_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
             $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
+# Route switches, described with the route stage below. They are set before
+# the hashes, which take their values.
+ROUTE_CONGESTED  ?= 0
+ROUTE_ITERATIONS ?= 1
+# Repair of the clock-pin slew, the electrical limits, setup and hold on the
+# global route's parasitics, before detailed routing.
+GRT_REPAIR       ?= 1
+
 # ECO steps. The clock-pin split and the electrical repair stay off: with them the ECO
 # changed 1,808 cells and 3,211 nets, and their detailed route stalled near
 # 550 violations in the read band with or without the layer adjustments
@@ -56,12 +64,14 @@ ECO_CLOCK_SPLIT   ?= 0
 ECO_REPAIR_DESIGN ?= 0
 
 HASH_VIEWS     := $(call chain_hash,,scripts/restrict_cells.py scripts/cell_rules.py flow/platform.mk $(KIT_VIEWS))
-HASH_SYNTH     := $(call chain_hash,$(HASH_VIEWS),$(RTL_FILES) $(DESIGN_JSON) flow/config.mk $(wildcard flow/sdc/*.sdc))
+# Synthesis reads only the file list of the design description, which the
+# hash holds by name and content, so a change to its bench runs redoes no stage.
+HASH_SYNTH     := $(call chain_hash,$(HASH_VIEWS),$(RTL_FILES) flow/config.mk $(wildcard flow/sdc/*.sdc))
 HASH_FLOORPLAN := $(call chain_hash,$(HASH_SYNTH),$(wildcard $(FLOORPLAN_DIR)/*) flow/scripts/scan_replace.tcl)
 HASH_GPL       := $(call chain_hash,$(HASH_FLOORPLAN),flow/scripts/global_connect.tcl)
 HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/pre_detail_place.tcl)
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/cts_balance.tcl)
-HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED)$(ROUTE_ITERATIONS),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl)
+HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED)$(ROUTE_ITERATIONS)$(GRT_REPAIR),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl flow/scripts/clock_pin_split.tcl)
 HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
 HASH_ECO       := $(call chain_hash,$(HASH_FINAL)$(ECO_CLOCK_SPLIT)$(ECO_REPAIR_DESIGN),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
 
@@ -145,13 +155,13 @@ route: $(STAMP_ROUTE)
 # only a tenth to a fifth of the violations (runs P14 and F20d), and the
 # database is signed off as it stands, without the ECO stage. It serves to
 # find every class of violation in the layout and the sign-off.
-ROUTE_CONGESTED  ?= 0
-ROUTE_ITERATIONS ?= 1
+# ROUTE_CONGESTED, ROUTE_ITERATIONS and GRT_REPAIR are set with the content
+# hashes above.
 
 ifeq ($(ROUTE_CONGESTED),1)
 ROUTE_LIMITS := DETAILED_ROUTE_END_ITERATION=$(shell echo $$(($(ROUTE_ITERATIONS) - 1)))
 else
-ROUTE_LIMITS := DDE_REPAIR_ANTENNAS=1
+ROUTE_LIMITS := DDE_REPAIR_ANTENNAS=1 DDE_GRT_REPAIR=$(GRT_REPAIR)
 endif
 
 $(STAMP_ROUTE): $(STAMP_CTS)
