@@ -464,11 +464,13 @@ M0, M1  The read address is one or two columns ahead of the written column,
         and the two never meet at a WIDTH of 7 or more.
 M2      The read-ahead column is ahead of the written column. At map widths of
         one and two the read is not issued and the written entry is used. The
-        record store of pass two is written before it is read.
+        record store of pass two is written a clock after the fold finds each
+        record, and the last write comes no later than the clock before the
+        emission's first read.
 M3      A read that matches a queued or issuing parent write is not issued, and
         the newest queued value is used.
 M4, M5  A read that matches one of the last three feature writes is not
         issued, and the newest written entry is used.
 M6      Pixel-queue words are read at least a clock after they are written. The
-        record store is written before it is read.
+        record store is written as in M2.
 ======  =======================================================================

@@ -151,4 +151,12 @@ module dde_label_queue
     .read_data     (macro_read_data)
   );
 
+  // The store write wins the write port, so a push accepted in the same
+  // clock would be lost. The last push comes at most two clocks after pass
+  // one ends, and the first store write at least six.
+  always_ff @(posedge clk) begin
+    assert (!(store_write && accept))
+      else $error("dde_label_queue: store write and queue push at word %0d in one cycle", write_pointer);
+  end
+
 endmodule

@@ -55,4 +55,12 @@ module dde_label_rows (
     .read_data     (macro_read_data)
   );
 
+  // The store write wins the write port, so an entry write in the same clock
+  // would be lost. Decisions end with pass one, and the first store write
+  // comes at least six clocks later.
+  always_ff @(posedge clk) begin
+    assert (!(store_write && entry_write))
+      else $error("dde_label_rows: store write and entry write of column %0d in one cycle", entry_column);
+  end
+
 endmodule

@@ -49,18 +49,20 @@ module dde_pass_two
 
   typedef enum logic [2:0] {IDLE, FOLD, DRAIN, EMIT, SUMMARY, FINISHED} state_t;
 
-  state_t     state;
-  logic [8:0] label;
-  logic [8:0] label_below;
-  logic [1:0] hold;
-  logic       issue;
-  logic [1:0] tag_valid;
-  logic [1:0] tag_lost;
-  logic [8:0] emit_index;
-  logic [1:0] emit_in_flight;
-  logic       emit_issue;
-  logic       store_read_d1;
-  logic       store_read_valid;
+  state_t      state;
+  logic [8:0]  label;
+  logic [8:0]  label_below;
+  logic [1:0]  hold;
+  logic        issue;
+  logic [1:0]  tag_valid;
+  logic [1:0]  tag_lost;
+  logic [8:0]  emit_index;
+  logic [1:0]  emit_in_flight;
+  logic        emit_issue;
+  logic        store_read_d1;
+  logic        store_read_valid;
+  logic        strong_root;
+  logic [62:0] store_record;
 
   // ---------------------------------------------------------------------------
   // Fold: roots one a clock, lost labels three clocks, so that a load never
@@ -103,10 +105,24 @@ module dde_pass_two
     end
   end
 
-  // Roots with a strong pixel are stored in descending label order.
-  assign store_write   = tag_valid[1] && !tag_lost[1] && load_valid && load_data.has_strong;
-  assign store_address = record_count;
-  assign store_data    = {1'b0, load_data[62:0]};
+  // Roots with a strong pixel are stored in descending label order. The
+  // store write leaves through registers, a clock after the entry, to keep
+  // the select of the M2 and M6 write muxes off the long wire to the macros.
+  assign strong_root = tag_valid[1] && !tag_lost[1] && load_valid && load_data.has_strong;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      store_write <= 1'b0;
+    else
+      store_write <= strong_root;
+  end
+
+  always_ff @(posedge clk) begin
+    store_address <= record_count;
+    store_record  <= load_data[62:0];
+  end
+
+  assign store_data = {1'b0, store_record};
 
   // ---------------------------------------------------------------------------
   // Emission: stored records from the last one down, then the summary
@@ -144,7 +160,7 @@ module dde_pass_two
       emit_in_flight <= '0;
     end else begin
       emit_in_flight <= emit_in_flight + 2'(emit_issue) - 2'(store_read_valid && state == EMIT);
-      if (store_write)
+      if (strong_root)
         record_count <= record_count + 9'd1;
       if (hold != 2'd0)
         hold <= hold - 2'd1;
@@ -195,5 +211,12 @@ module dde_pass_two
   end
 
   assign done = state == FINISHED;
+
+  // DRAIN is left only with the tags empty, so the last store write is
+  // issued no later than that clock and every emission read follows it.
+  always_ff @(posedge clk) begin
+    assert (!(store_write && state == EMIT))
+      else $error("dde_pass_two: record store written during the emission");
+  end
 
 endmodule

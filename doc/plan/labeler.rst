@@ -275,9 +275,12 @@ before the label is used, so the sweep waits one clock at its start. A root
 (unmarked in the bitmap) takes one clock, or two when its label is a multiple
 of 64, as described below.
 If its entry has the strong flag set, it is stored as a record, in M2 and M6
-(free during pass two) at the next record index. A marked label also reads its
-M3 word, and if the valid bit is set, its entry is folded into the parent's
-entry. It takes three clocks, so that the load of the next label never
+(free during pass two) at the next record index. The record count advances in
+the clock the entry arrives, and the store write with its index and word leaves
+through registers and reaches both memories a clock later. The registers keep
+the write-port select off the long wires to the two macros. A marked label also
+reads its M3 word, and if the valid bit is set, its entry is folded into the
+parent's entry. It takes three clocks, so that the load of the next label never
 overtakes a fold into that label's entry. A parent is always smaller than its
 child, so every label has received its children's features when the sweep
 reaches it. Consecutive folds may target the same parent, so the last three
@@ -295,10 +298,25 @@ marked label takes three clocks in any case.
 
 The emission then reads the stored records from the highest index down, which
 gives ascending root labels, and sends each one. The summary record follows.
-The stored records are written before the emission starts, so M2 and M6 see no
-read and write of one address. A record word is marked valid by the emission's
-own read, two clocks after it, and never by the read-valid flag of M2, which
-the row reader shares.
+The fold leaves its drain only in a clock with no entry in flight, and a store
+write follows its entry by exactly one clock, so the last store write is issued
+no later than that clock. The emission's first read comes in the clock after
+it, and M2 and M6 therefore see no read and write of one address. A record word
+is marked valid by the emission's own read, two clocks after it, and never by
+the read-valid flag of M2, which the row reader shares. The registers add no
+clock to pass two. The block testbench gives the same record latencies as
+without them (124 clocks in the workload run of the sign-off bench, and 2,885
+clocks on the adversarial drain frame of ``make worst-case``).
+
+The write ports of M2 and M6 give the store write priority, so an entry write
+or a queue write in the same clock would be lost. Neither can happen, because
+both end with pass one. The last decision, and with it the last M2 entry write,
+falls no later than the last clock of pass one, and the last queue write at
+most two clocks after it. Pass two starts in the clock after pass one at the
+earliest and waits a clock before its first fold step, so its first store write
+reaches the memories at least six clocks after the end of pass one. An
+assertion in each of the two units fails if a store write ever meets an entry
+write or an accepted queue write.
 
 While ``r_tready`` is low, the record output holds its word and the emission
 waits. ``labeler_idle`` rises in the clock after the summary record's
@@ -408,14 +426,15 @@ Name  Rule
 ====  ==========================================================================
 M2    an entry of the row above is read before its column is written again, and
       entries of the decision's own row only below its column; the record store
-      is written before it is read
+      is written, a clock after its entry arrives, no later than the clock
+      before the emission's first read, and never with an entry write
 M3    a read that matches a queued word, the one written in that clock included,
       is not issued; the newest queued word is used
 M4    a read of the entry written in the same clock is not issued; at the
 M5    capture, the newest of the last three writes to the entry replaces the
       read data (runs in pass one, folds in pass two)
 M6    queue words are read at least a clock after they are written; the record
-      store is written before it is read
+      store is written as in M2, and never with a queue write
 ====  ==========================================================================
 
 Flip-flop storage beside the SRAMs is bounded by construction: the bitmap of
@@ -649,8 +668,7 @@ The present design therefore has no bound on the queue occupancy within its
 on, a legal frame drops pixels, which chip integration does not accept. The
 frame with 101 legs and J = 504 exceeds the budget of D (587 clocks) without
 an overflow, and its summary still leaves within 2,048 clocks only because it
-holds 101 labels. The testbench's adversarial drain frame (``make
-worst-case``) holds 383 pixels in the queue at most and still delivers its
+holds 101 labels. The testbench's adversarial drain frame (``make worst-case``) holds 383 pixels in the queue at most and still delivers its
 summary 2,885 clocks after its last pixel, so a summary can be late without
 an overflow. These are open items of the labeler. The model's clock counts are
 estimates, and the unit simulation has not been run on these frames.
