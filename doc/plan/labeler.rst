@@ -668,7 +668,8 @@ The present design therefore has no bound on the queue occupancy within its
 on, a legal frame drops pixels, which chip integration does not accept. The
 frame with 101 legs and J = 504 exceeds the budget of D (587 clocks) without
 an overflow, and its summary still leaves within 2,048 clocks only because it
-holds 101 labels. The testbench's adversarial drain frame (``make worst-case``) holds 383 pixels in the queue at most and still delivers its
+holds 101 labels. The testbench's adversarial drain frame (``make
+worst-case``) holds 383 pixels in the queue at most and still delivers its
 summary 2,885 clocks after its last pixel, so a summary can be late without
 an overflow. These are open items of the labeler. The model's clock counts are
 estimates, and the unit simulation has not been run on these frames.
