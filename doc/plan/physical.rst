@@ -691,10 +691,35 @@ run that makes them.
 
 Signals and clocks are routed on met1 to met4, clocks from met3 in the
 global route. The global router reserves 20% of met1 and met2 and 5% of met3
-and met4, keeps what overflow remains, and repairs antennas in five rounds
-with a 30% margin to the rule. Detailed routing then runs the flow's 20
-iterations. Nothing repairs timing between the tree and the route, because
-on an overflowing route that repair took 25 minutes for 42,000 nets.
+and met4 and keeps what overflow remains (224 on run P36's placement). The
+repairs that follow use the global route's parasitics at ss and ff, in the
+order of the following table, and each ends with a legalization and an
+incremental global route of the nets it changed. Detailed routing then runs
+the flow's 20 iterations.
+
+=====================  =========================================================
+Step                   Action
+=====================  =========================================================
+Antennas               five rounds of jumpers and diodes with a 30% margin to
+                       the rule, ahead of the repairs, which then see the
+                       diodes' load
+Clock-pin slew         clock pins over 0.22 ns at slow (about 135 ps at tt) go
+                       behind a ``clkbuf_8`` for each cluster of at most 100 um
+                       half-perimeter
+Electrical limits      ``repair_design`` with 10% margins on slew and
+                       capacitance
+Setup                  every move, 0.2 ns margin
+Hold                   buffers, 0.05 ns margin
+Antennas again         two rounds for the nets that the repairs changed
+=====================  =========================================================
+
+The clock-pin limit at slow rests on P36's sign-off database, where the slow
+slew of a clock pin was 1.50 to 1.73 times its typical slew (median 1.61).
+The pins over the limit hang on gated leaves whose few sinks lie up to 465 um
+apart, so one buffer at the centre of a leaf's pins left every slew as it was,
+and clusters are needed. Until the route did not overflow, this repair was
+left to the ECO stage, since on an overflowing route it took 25 minutes for
+42,000 nets.
 
 The ECO stage works on the routed database with the sign-off's extracted
 parasitics at ss, ff and tt. Its steps are listed in the following table.
