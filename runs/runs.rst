@@ -106,6 +106,9 @@ P34   P34, eight iterations     6_final   -1.86      n/a        n/a        0.03 
 P35   P34, flow's route, ECO    5_2       n/a        n/a        n/a        n/a       224       15       n/a         ``p34_p35_route.rst``
 P36   clean checkout c371b0a    6_final   -1.85      n/a        n/a        0.03      224       15       578,206     ``p36_eco.rst``
 P36   P36, ECO, lean            7_eco     -2.52      n/a        n/a        0.04      224       0        581,074     ``p36_eco.rst``
+G1    P36 tree, grt repair      5_1 grt   -0.64 g    n/a        -3.28 g    -0.01 g   224       45       n/a         ``p37_grt_repair.rst``
+P37   clean checkout c91f3a0    5_1 grt   -0.10 g    n/a        -0.13 g    -0.02 g   210       5        n/a         ``p37_grt_repair.rst``
+P37   P37, ECO, lean            7_eco     -1.52      n/a        n/a        -0.04     210       0        620,012     ``p37_grt_repair.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -153,3 +156,7 @@ with the ECO route's count and hold as the worst corner's (ff). Rows marked e gi
 stage's own estimate at ss after its repair (both corners, extracted
 parasitics of the nets that kept their pins), and their DRC column the
 router's count where the ECO's route ended or was stopped.
+G1's and P37's grt rows give the route stage's own estimate at slow after
+its last antenna round, their DRC column the router's count after 20
+iterations; P37's 7_eco row gives the sign-off's figures, with hold as the
+worst corner's (ff).

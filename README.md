@@ -11,45 +11,44 @@ APB3. It is one flat block, `dde_top`, on sky130hd restricted to the
 yield-approved cell list, with seven 512 x 32 SRAMs in an L-shaped outline, at
 80 MHz (12.5 ns) at ss, 1.60 V, 100 C.
 
-![Route of the L, run P36](doc/images/dde_route.png)
+![Route of the L, run P37](doc/images/dde_route.png)
 
-*The GDS of run P36 after the ECO stage, top-level wiring only: met1 to
+*The GDS of run P37 after the ECO stage, top-level wiring only: met1 to
 met4 and the grid, SRAM outlines grey. The memories stand spread inside the
 outline, the pipeline fills the northwest arm and the labeler the read band
 between the two rows of memories. The picture is drawn by
 `scripts/gds_picture.py` from the GDS.*
 
 **Status: not signed off.** Release 1.0 (tag `v1.0`) handed over run P32.
-The last sign-off run is P36 (`runs/p36_eco.rst`): a clean checkout of
-commit `c371b0a` taken by `make final` through the flow's 20
-detailed-routing iterations, then brought to commit `9b3d21b`, whose
-changes touch only the ECO stage and the documents, for `make signoff`,
-which ran the ECO stage on the routed database, every own check and the
-sign-off. The ECO repaired 120 antenna nets on the detailed wires and
-sized cells for setup, and its route ended clean after 16 iterations.
-Routing, DRC and LVS of the final GDS are clean. The sign-off ended
-`SIGNOFF FAIL` only because the routing, DRC and LVS rows were still in
-`signoff/pending` with nothing failing under them. With the rows removed,
-a `--record` run on the same database (commit `75119a5`) ended `SIGNOFF
-OPEN` with 23 checks passed and antenna, slack, clocks, electrical and
-goals open, and wrote its figures to `runs/signoff.csv`. Still open: 36 antenna nets, setup at
-ss (-2.52 ns on 68 endpoints, worse than the -1.85 ns of the flow's
-database on the feature-table path to the row labels' address), 4,626
-pins over the slew limit at ss and 171 clock pins over 150 ps at tt, since
-the ECO's electrical repair and clock-pin split stalled its route (runs E3
-and E5), the clock insertion delay (own limit), the locked outline and the
-labeler's adversarial frames (`make worst-case`), for which no bounded
-change below about 150,000 um2 is known ("Swingle-DDE Labeler", section
-10.4). Hold in both modes at every corner, the port-register skew, IR
-drop, simulation, equivalence, crossings, placement and the grid pass.
+The last sign-off run is P37 (`runs/p37_grt_repair.rst`): a clean checkout
+of commit `c91f3a0` taken by `make final` through the route stage, which now
+repairs on the global route's parasitics (antennas, clock-pin slew, the
+electrical limits, setup and hold) before detailed routing, then brought to
+commit `96b7b38`, whose changes touch only documents, for `make eco` and
+`make signoff` with `--record`. The RTL registers the record store's write,
+which took the worst path of P36 (-2.52 ns to the row labels' write
+address) off the long wire to the memories. The sign-off ended `SIGNOFF
+OPEN` with 23 checks passed and antenna, slack, clocks, electrical and goals
+open, every failing item under a row of `signoff/pending`, and wrote its
+figures to `runs/signoff.csv`. Routing, DRC and LVS of the final GDS are
+clean. Still open: setup at ss (-1.52 ns on 188 endpoints, worst in the
+decision unit behind a weak gate over the slew limit) and -0.13 ns on
+`scan_out[5]`, hold by 26 ps at tt and 39 ps at ff on six paths from
+`scan_in`, 782 pins over the slew limit at ss, 23 antenna nets, the
+port-register skew (0.51 ns against 0.5 ns), the own clock report (skew
+0.791 ns and insertion up to 6.01 ns at ss), the locked outline and the
+labeler's adversarial frames (`make worst-case`), for which no bounded change
+below about 150,000 um2 is known ("Swingle-DDE Labeler", section 10.4).
+Clock-pin slew, IR drop, simulation, equivalence, crossings, placement and
+the grid pass. The figures below come from commit `96b7b38`'s checkout, and
+the CI dry run of commit `b2e9c3e` passed in 637 s with an empty HOME.
 
 ## Targets and results
 
 The figures below come from the runs named in `runs/runs.rst`. Bench,
-coverage and mutant figures are from the sign-off runs of P36. Placement and
-global-route figures are from run P34, whose route P36 repeated count for count,
-and the routed and sign-off figures from P36 after the ECO stage (the
-`--record` run on commit `75119a5`). Rows that name P33 or earlier were not
+coverage and mutant figures are from the sign-off run of P37, the global-route
+figures from P37's route stage, and the routed and sign-off figures from P37
+after the ECO stage. Rows that name P33 or earlier were not
 measured again. Timing is at ss in the sign-off constraints, 375 ps of
 uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
 the kit's typical-only view and is an estimate.
@@ -60,10 +59,10 @@ the kit's typical-only view and is an estimate.
 | Map latency | at most 26 clocks | 18 | bench `workload` |
 | Record latency | at most 2,048 clocks | 124 in the workload; 2,885 in the adversarial drain frame, a miss | bench `workload`; `make worst-case` |
 | Pixel queue | no pixel of a legal frame lost | the adversarial queue frame fills the 448-pixel queue at map pixel 65,874, a miss | `make worst-case` |
-| Bench runs | all pass | 12 of 12 | `signoff` bench, run P36 |
-| Coverage | 90% lines and branches | 99.3% lines, 96.7% branches | `signoff` coverage, run P36 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor argued equivalent); the timing-only mutant is caught by a frame that the RTL meets by 74 clocks of 2,048 | `signoff run --only mutants`, run P36; tests/cases/README.rst |
-| Cells | about 38,000 (ceiling 76,000) | 59,809 cells, 413,081 um2 at synthesis (64,630 and 437,353 at RTL freeze) | run P34 synthesis |
+| Bench runs | all pass | 12 of 12 | `signoff` bench, run P37 |
+| Coverage | 90% lines and branches | 99.3% lines, 96.7% branches | `signoff` coverage, run P37 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (both survivors argued invisible at the ports); the timing-only mutant is caught by a frame that the RTL meets by 74 clocks of 2,048 | `signoff` mutants, run P37; tests/cases/README.rst |
+| Cells | about 38,000 (ceiling 76,000) | 59,750 cells at synthesis, 71,565 placed (64,630 and 437,353 um2 at RTL freeze) | `signoff`, run P37 |
 | Outline | bounding box at most 3,642,000 um2 | 4,161,456 um2; the locked outline overflows by 52,690 to 63,428 in three arrangements | runs P27 to P29 |
 | Starting utilization | 45% | 31.4% in the declared outline | RTL freeze, doc/plan.rst |
 | Cell area after the tree | none set | 628,284 um2 (437,353 at synthesis) | `scripts/area_classes.py`, run P31 |
@@ -71,21 +70,21 @@ the kit's typical-only view and is an estimate.
 | Scan chains | 8 chains, none across domains | 983, 983, 5 x 982 and 264 flip-flops, all 7,140 on a chain | `scripts/scan_shift_sim.py`, run P32 |
 | Scan shift simulation | every chain shifts | pass on the final netlist of P33 | `scripts/scan_shift_sim.py` |
 | Four-state simulation | no control output unknown after reset | pass on the synthesized netlist (CI, commit `553823d`) and the final netlist of P33 | `scripts/four_state_sim.py` |
-| Clock gating coverage | own floor 70% | 74.0% (5,285 of 7,140 flip-flops) | `scripts/clock_gating.py`, run P6 |
-| Clock skew, pix_clk | own limit 0.375 ns | 0.317 ns at ss, 0.168 ns at ff | `scripts/clock_report.tcl`, run P36 |
-| Clock insertion, pix_clk | own limit 3.75 ns | 5.66 to 5.98 ns at ss, a miss; 2.13 to 2.29 ns at ff | `scripts/clock_report.tcl`, run P36 |
-| SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the ECO database | `flow/scripts/check_sram_capture.tcl`, run P36 |
-| Withdrawn cells | none in any netlist | none from synthesis to the ECO netlist | `scripts/audit_cells.py`, run P36 |
-| Global route | no overflow | 144 after placement, 224 after the tree (P34); 528 and 1,901 before the RTL and grid changes (F20d) | runs P34, F20d |
-| Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P36 |
-| Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P36 |
-| Setup and hold at ss and ff, routed | no negative slack | -2.52 ns setup at ss (68 endpoints, -1.85 ns on 138 before the ECO) and -0.02 ns on `scan_out[0]`; +1.40 ns at ff; hold passes in both modes at every corner (+0.24 ns at ss, +0.04 ns at ff) | `signoff` slack, run P36 |
-| Routing, antennas | clean | routing clean (15 router violations before the ECO); 36 nets over the antenna ratio (120 before the ECO) | `signoff` routing and antenna, run P36 |
-| DRC, LVS | clean | clean (4 DRC violations and 3 LVS shorts before the ECO) | `signoff` drc and lvs, run P36 |
-| Slew and capacitance | Liberty's and the constraints' limits | 4,626 pins over 0.5 ns and 29 over capacitance at ss; the ECO's electrical repair is off (runs E3, E5) | `signoff` electrical, run P36 |
-| Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | 171 of 7,015 clock pins over 150 ps (worst 480 ps); port registers pass | `signoff` clocks, run P36 |
-| Power | none set | 128.2 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P36 |
-| CI time | aim of 20 minutes | about 11 to 14 minutes (664 s and 812 s) | CI dry runs of commits `9b3d21b` and `6871ba3` |
+| Clock gating coverage | own floor 70% | 73.5% | `scripts/clock_gating.py`, run P37 |
+| Clock skew, pix_clk | own limit 0.375 ns | 0.791 ns at ss, a miss (0.317 ns on P36, before the clock-pin clusters); passes at ff | `scripts/clock_report.tcl`, run P37 |
+| Clock insertion, pix_clk | own limit 3.75 ns | 5.22 to 6.01 ns at ss, a miss; 1.96 to 2.27 ns at ff | `scripts/clock_report.tcl`, run P37 |
+| SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the ECO database | `flow/scripts/check_sram_capture.tcl`, run P37 |
+| Withdrawn cells | none in any netlist | none from synthesis to the ECO netlist | `scripts/audit_cells.py`, run P37 |
+| Global route | no overflow | 210 after the tree (P37), 224 (P34); 528 and 1,901 before the RTL and grid changes (F20d) | runs P37, P34, F20d |
+| Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P37 |
+| Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P37 |
+| Setup and hold at ss and ff, routed | no negative slack | -1.52 ns setup at ss on 188 endpoints (-2.52 ns on 68 in P36) and -0.13 ns on `scan_out[5]`; setup passes at tt and ff; hold misses by 26 ps at tt and 39 ps at ff on six paths from `scan_in`, passes at ss | `signoff` slack, run P37 |
+| Routing, antennas | clean | routing clean (5 router violations before the ECO); 23 nets over the antenna ratio (36 in P36) | `signoff` routing and antenna, run P37 |
+| DRC, LVS | clean | clean | `signoff` drc and lvs, run P37 |
+| Slew and capacitance | Liberty's and the constraints' limits | 782 pins over 0.5 ns and 7 over capacitance at ss (4,626 and 29 in P36); 29 and 3 at tt, 11 and 2 at ff | `signoff` electrical, run P37 |
+| Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | clock pins pass (worst 139 ps; 171 over in P36); port registers 0.51 ns, a miss on 10 of 359 | `signoff` clocks, run P37 |
+| Power | none set | 130.8 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P37 |
+| CI time | aim of 20 minutes | about 11 minutes (637 s) | CI dry run of commit `b2e9c3e` |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | pins, supplies, obstructions and constraints pass; model port slacks within 3.8 ps at ss and 1.3 ps at ff | `scripts/check_handoff.py`, run H4 on P32's final database |
 
 ## What is closed and what is open
@@ -104,11 +103,14 @@ GDS of a congested route, the own checks and one whole sign-off run in both
 modes at ss, tt and ff (runs P24 and P32, `runs/signoff.csv`); the crossing entries
 match its final netlist. The hand-off views (`make handoff`) and their own
 check, with the check seen to fail on a moved pin and a changed arc. Surviving
-mutants got better tests (29 of 30 and 20 of 20 killed). The cell-area growth
+mutants got better tests (28 of 30 and 20 of 20 killed, the two survivors
+argued invisible at the ports). The cell-area growth
 from synthesis is broken down by class, and the placer no longer keeps its
 early resizer changes (5.9% less area, run P31). `make signoff` has run
 from a clean checkout through the flow's route and the ECO stage to a GDS
-whose routing, DRC and LVS are clean (run P36).
+whose routing, DRC and LVS are clean (runs P36 and P37). The route stage
+repairs the electrical limits, clock-pin slew and timing on the global
+route before detailed routing (run P37).
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
@@ -116,19 +118,20 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   rows for about 620,000 um2 of placed cells, and three arrangements designed
   for it overflow by 52,690 to 63,428 after placement (runs P27 to P29); the
   flow keeps the declared outline;
-- timing and the electrical limits after the ECO (run P36): -2.52 ns of
-  setup at ss on 68 endpoints, worst on the feature table's path to the row
-  labels' address through two chains of repair buffers, 4,626 pins over
-  the slew limit and 29 over capacitance at ss, 36 nets over the antenna
-  ratio. The ECO's electrical repair and clock-pin split stalled its route
-  near 550 violations (runs E3 and E5) and are off, and its antenna round
-  after the route stopped on DRT-0352 (run E6). Global routing still
-  overflows by 224 after the tree, so the route relies on the detailed
-  router's 20 iterations;
-- the clock tree: on P36's ECO database the insertion delay at ss is 5.66
-  to 5.98 ns against the own limit of 3.75 ns, and 171 clock pins exceed
-  150 ps of slew at tt; runs C1 to C13, leaf gates and a scripted trunk
-  among them, found no tree that reaches 3.75 ns;
+- timing and the electrical limits after the ECO (run P37): -1.52 ns of
+  setup at ss on 188 endpoints, worst in the decision unit behind an
+  `a21oi_1` at 2.19 ns of slew, -0.13 ns on `scan_out[5]`, hold short by
+  up to 39 ps at ff on six paths from `scan_in`, 782 pins over the slew
+  limit and 7 over capacitance at ss, 23 nets over the antenna ratio. The
+  ECO's `repair_design` is off since it stalled P36's ECO route on 3,211
+  nets (runs E3 and E5), and it has not been tried on P37's 782 pins. Its
+  antenna round after the route stopped on DRT-0352 (run E6). The global
+  route still overflows by 210 after the tree;
+- the clock tree: on P37's ECO database the own clock report fails at ss
+  on insertion (5.22 to 6.01 ns against 3.75 ns) and on skew (0.791 ns
+  against 0.375 ns, after the route stage's clock-pin clusters), and the
+  port-register skew is 0.51 ns against 0.5 ns; runs C1 to C13, leaf gates
+  and a scripted trunk among them, found no tree that reaches 3.75 ns;
 - starting utilization, 31.4% in the declared outline;
 - the labeler's pixel queue and end-of-frame drain, which have no bound
   within their limits: the adversarial frames of `make worst-case` lose
@@ -140,6 +143,11 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 - the bench frame that catches the timing-only mutant of the decision
   unit is met by 74 clocks of the 2,048-clock limit, so a timing change of
   the labeler can make it fail or let the mutant pass again;
+- the record store's write register holds 72 flip-flops that load every
+  clock without an enable or clock gate, which costs clock and toggle power
+  (clock gating coverage 73.5% against 74.0% before); the mutant that
+  removes its reset survives, because the one extra write it causes inside
+  a pixel reset is rewritten before any read;
 - the hand-off views: `make handoff` builds every view from P32's final
   database, and their check passes (run H4) once the model's output tables
   are measured at the pins. At 20 fF, 50 outputs have slews over 0.5 ns at
