@@ -143,7 +143,15 @@ pin under 150 ps. The worst setup path now runs in the decision unit from
 ``hop_link[0]`` through an ``a21oi_1`` that drives 67 fF at 2.19 ns of
 slew, one of the 782 pins over the limit, so the remaining electrical
 misses cost setup directly. The ECO's estimate (-0.01 ns) differs from the
-sign-off because the nets that it rewires are estimated without wire. The
+sign-off because the nets that it rewires are estimated without wire, and
+that path shows how far they can stray. On the flow's final database, with
+the ECO's own extraction, the ``a21oi_1`` (``_049669_`` at x 1,417 um,
+y 549 um, in the read band) drove 7 fF at 0.30 ns of slew and the path met
+setup by 0.39 ns. The ECO sized its load (``_049689_``) up to ``o21ai_2``,
+which legalization moved 13 um, and the detailed route of the rewired net
+then carried 67 fF, a detour of some hundreds of microns through the
+congested band. The same path on the ECO database with the sign-off's
+parasitics gives -1.52 ns in the flow's constraints as in the sign-off's. The
 clock-pin clusters put a clock buffer in front of some leaves, and the
 skew of the own clock report rose from 0.317 to 0.791 ns while the
 port-register skew rose to 0.51 ns. Hold now misses by up to 39 ps at ff on
