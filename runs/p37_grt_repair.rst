@@ -163,7 +163,37 @@ items), coverage, mutants (28 of 30, 20 of 20), equivalence, gate
 simulation, IR drop and power passed in the sign-off.
 
 
-5. Not Checked
+5. The Flow's Final Database
+============================
+
+A sign-off of P37's final database, before the ECO stage (``signoff run
+... -D stage=6_final --only slack,electrical,clocks,antenna``, at commit
+``96b7b38``), gave:
+
+==========================================  ==============  ==============
+Check                                       P37, 6_final    P37, 7_eco
+==========================================  ==============  ==============
+Setup at ss, ``func``                       -0.07 ns, 4     -1.52 ns, 188
+                                            endpoints       endpoints
+Output setup at ss                          -0.26 ns        -0.13 ns
+                                            (scan_out[2])   (scan_out[5])
+Hold, worst                                 -0.088 ns (tt)  -0.039 ns (ff)
+Slew over 0.5 ns at ss                      757 pins        782 pins
+Capacitance at ss                           6 pins          7 pins
+Clock pins and port registers               pass            port skew
+                                                            0.51 ns
+Antenna nets                                90              23
+==========================================  ==============  ==============
+
+The route stage left the block within 0.07 ns of setup inside and every
+clock check passing. The ECO stage repaired antennas and most hold misses,
+but its sizing in the read band and the reroute of the changed nets cost
+1.45 ns of setup and the port-register skew. Its route (routing, DRC and
+LVS) was not checked on the final database in this run, whose detailed
+route ended with 5 violations.
+
+
+6. Not Checked
 ==============
 
 No ECO round with ``repair_design`` ran on P37, so whether it clears the

@@ -123,6 +123,9 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   `a21oi_1` at 2.19 ns of slew, -0.13 ns on `scan_out[5]`, hold short by
   up to 39 ps at ff on six paths from `scan_in`, 782 pins over the slew
   limit and 7 over capacitance at ss, 23 nets over the antenna ratio. The
+  flow's final database before the ECO was within 0.07 ns of setup on
+  4 endpoints (-0.26 ns on `scan_out[2]`) with every clock check passing,
+  so the ECO's sizing and reroute in the read band cost 1.45 ns. The
   ECO's `repair_design` is off since it stalled P36's ECO route on 3,211
   nets (runs E3 and E5), and it has not been tried on P37's 782 pins. Its
   antenna round after the route stopped on DRT-0352 (run E6). The global
