@@ -193,6 +193,14 @@ LVS) was not checked on the final database in this run, whose detailed
 route ended with 5 violations.
 
 
+Probe E7 ran the ECO stage on the same database with ``repair_design``
+on. It found 215 slew, 8 fanout and 4 capacitance violations on its
+extraction, sized 104 cells and added 30 buffers, changed 758 cells and
+rewired 631 nets. Its route went from 6,715 violations to 19 after 14
+iterations, stayed there, and was stopped. Probe E8 runs the stage with
+antennas and hold only, to keep the setup of the flow's database.
+
+
 6. Not Checked
 ==============
 
