@@ -62,6 +62,8 @@ GRT_REPAIR       ?= 1
 # (runs E3 and E5).
 ECO_CLOCK_SPLIT   ?= 0
 ECO_REPAIR_DESIGN ?= 0
+# Setup sizing on the routed database; probe E8 ran without it (ECO_SETUP_REPAIR=0).
+ECO_SETUP_REPAIR  ?= 1
 
 HASH_VIEWS     := $(call chain_hash,,scripts/restrict_cells.py scripts/cell_rules.py flow/platform.mk $(KIT_VIEWS))
 # Synthesis reads only the file list of the design description, which the
@@ -73,7 +75,7 @@ HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/cts_balance.tcl)
 HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED)$(ROUTE_ITERATIONS)$(GRT_REPAIR),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl flow/scripts/clock_pin_split.tcl)
 HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
-HASH_ECO       := $(call chain_hash,$(HASH_FINAL)$(ECO_CLOCK_SPLIT)$(ECO_REPAIR_DESIGN),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
+HASH_ECO       := $(call chain_hash,$(HASH_FINAL)$(ECO_CLOCK_SPLIT)$(ECO_REPAIR_DESIGN)$(ECO_SETUP_REPAIR),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
 
 STAMP_VIEWS     := $(STAMPS)/views-$(HASH_VIEWS)
 STAMP_SYNTH     := $(STAMPS)/synth-$(HASH_SYNTH)
@@ -295,7 +297,7 @@ $(STAMP_ECO): $(STAMP_FINAL)
 	$(call eco_parasitics,tt_025C_1v80)
 	ECO_THREADS=$(ECO_THREADS) ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS) ECO_SDC=$(ECO_SDC) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
 	ECO_SLOW_LIBS="$(VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	ECO_FAST_LIBS="$(VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
 	ECO_TYP_LIBS="$(VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \

@@ -197,15 +197,46 @@ Probe E7 ran the ECO stage on the same database with ``repair_design``
 on. It found 215 slew, 8 fanout and 4 capacitance violations on its
 extraction, sized 104 cells and added 30 buffers, changed 758 cells and
 rewired 631 nets. Its route went from 6,715 violations to 19 after 14
-iterations, stayed there, and was stopped. Probe E8 runs the stage with
-antennas and hold only, to keep the setup of the flow's database.
+iterations, stayed there, and was stopped.
+
+Probe E8 ran the stage on the same database with antennas and hold only
+(``make eco ECO_SETUP_REPAIR=0`` gives the same stage), eight threads.
+It placed the same 569 diodes and 19 hold buffers, changed 588 cells and
+rewired 183 nets, and its route went from 2,210 violations to none::
+
+    [INFO FLW-0062] detailed route: 0 DRC markers
+    [INFO ANT-0002] Found 22 net violations.
+
+``signoff run ... -D results=<E8> --only slack,electrical,clocks,antenna,routing``
+gave:
+
+==========================================  ==============  ==============
+Check                                       P37, 7_eco      E8
+==========================================  ==============  ==============
+Routing                                     clean           clean
+Antenna nets                                23              22
+Setup at ss, ``func``                       -1.52 ns, 188   -0.08 ns, 4
+                                            endpoints       endpoints
+Output setup at ss                          -0.13 ns        -0.26 ns
+                                                            (scan_out[2])
+Hold, worst                                 -0.039 ns (ff)  -0.036 ns (ff),
+                                                            -0.021 ns (tt)
+Slew over 0.5 ns at ss                      782 pins        782 pins
+Port-register skew                          0.51 ns         0.51 ns
+==========================================  ==============  ==============
+
+Without the sizing the ECO keeps the route stage's setup. The port-register
+skew rises to 0.51 ns in both, so it comes from the diodes or the hold
+buffers and not from the sizing. DRC and LVS of E8 were not run.
 
 
 6. Not Checked
 ==============
 
-No ECO round with ``repair_design`` ran on P37, so whether it clears the
-782 slew pins without stalling the route, as it did on P36's 3,211 nets,
-is open. The clock-pin clusters were not balanced against the rest of the
+No ECO round with ``repair_design`` ran to the end on P37 (E7 was stopped
+at 19 router violations), so whether it clears the 782 slew pins is open.
+E8 is not the signed database: its DRC, LVS and own checks were not run,
+and the flow's default keeps the setup sizing until a clean checkout runs
+without it. The clock-pin clusters were not balanced against the rest of the
 tree. Probe G1 was not taken past its detailed route. The hand-off views
 were not rebuilt from this database.

@@ -109,6 +109,8 @@ P36   P36, ECO, lean            7_eco     -2.52      n/a        n/a        0.04 
 G1    P36 tree, grt repair      5_1 grt   -0.64 g    n/a        -3.28 g    -0.01 g   224       45       n/a         ``p37_grt_repair.rst``
 P37   clean checkout c91f3a0    5_1 grt   -0.10 g    n/a        -0.13 g    -0.02 g   210       5        n/a         ``p37_grt_repair.rst``
 P37   P37, ECO, lean            7_eco     -1.52      n/a        n/a        -0.04     210       0        620,012     ``p37_grt_repair.rst``
+E7    P37, ECO, repair_design   7_eco     n/a        n/a        n/a        n/a       n/a       19       n/a         ``p37_grt_repair.rst``
+E8    P37, ECO, no sizing       7_eco     -0.08      n/a        n/a        -0.04     n/a       0        n/a         ``p37_grt_repair.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``

@@ -186,7 +186,11 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.05}]
 set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : "sizeup,swap"}]
 
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence $setup_moves
+# On run P37 the sizing and the reroute of its nets through the read band
+# cost 1.45 ns of setup (probe E8 ran without it).
+if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence $setup_moves
+}
 repair_timing -hold -hold_margin $hold_margin
 
 puts "ECO repaired, estimated"

@@ -125,7 +125,10 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   limit and 7 over capacitance at ss, 23 nets over the antenna ratio. The
   flow's final database before the ECO was within 0.07 ns of setup on
   4 endpoints (-0.26 ns on `scan_out[2]`) with every clock check passing,
-  so the ECO's sizing and reroute in the read band cost 1.45 ns. The
+  so the ECO's sizing and reroute in the read band cost 1.45 ns. Probe E8,
+  the ECO without setup sizing (`make eco ECO_SETUP_REPAIR=0`), kept
+  -0.08 ns on 4 endpoints with a clean route and 22 antenna nets; it has
+  not been signed off whole. The
   ECO's `repair_design` is off since it stalled P36's ECO route on 3,211
   nets (runs E3 and E5), and it has not been tried on P37's 782 pins. Its
   antenna round after the route stopped on DRT-0352 (run E6). The global
