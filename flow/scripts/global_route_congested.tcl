@@ -134,9 +134,21 @@ if {[env_flag DDE_GRT_REPAIR]} {
   # --------------------------------------------------------------------------
   # Nothing repaired the electrical limits after the tree, and the sign-off
   # found 4,166 pins over the slew limit at ss on run P36's final database.
-  repair_design -slew_margin 10 -cap_margin 10
+  # With margins of 10% (run P37) repair_design left no pin over its target
+  # by its own estimate, yet 360 were over the limit once the new buffers
+  # were legalized and their nets routed again, 407 after the hold buffers
+  # and diodes, and the sign-off found 757 on the final database, 692 of
+  # them under 0.6 ns (within 20% of the 0.5 ns limit). The margins below
+  # cover the detailed wires, and a second pass repairs what the reroute of
+  # the first one left.
+  set slew_margin [env_value DDE_GRT_SLEW_MARGIN 30]
+  set cap_margin  [env_value DDE_GRT_CAP_MARGIN 20]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   legalize_and_reroute
   report_state "electrical repair"
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  legalize_and_reroute
+  report_state "electrical repair, second pass"
 
   # --------------------------------------------------------------------------
   # Setup and hold
@@ -150,6 +162,13 @@ if {[env_flag DDE_GRT_REPAIR]} {
   repair_timing -hold -hold_margin [env_value DDE_GRT_HOLD_MARGIN 0.05] -verbose
   legalize_and_reroute
   report_state "hold repair"
+
+  # Setup repair's moves and the hold buffers change loads again (run P37:
+  # 360 pins over the slew limit after the electrical repair, 372 after
+  # hold); one more pass at the same margins ahead of the last diodes.
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  legalize_and_reroute
+  report_state "electrical repair after timing"
 
   # --------------------------------------------------------------------------
   # Antennas of the repaired nets
