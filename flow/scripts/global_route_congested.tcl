@@ -138,15 +138,22 @@ if {[env_flag DDE_GRT_REPAIR]} {
   # by its own estimate, yet 360 were over the limit once the new buffers
   # were legalized and their nets routed again, 407 after the hold buffers
   # and diodes, and the sign-off found 757 on the final database, 692 of
-  # them under 0.6 ns (within 20% of the 0.5 ns limit). The margins below
-  # cover the detailed wires, and a second pass repairs what the reroute of
-  # the first one left.
+  # them under 0.6 ns (within 20% of the 0.5 ns limit). The first pass
+  # works at wider margins, which cover the detailed wires, on the
+  # placement's parasitics: on the global route's, each repaired net is
+  # routed again at once (FastRoute under the parasitics update), and a
+  # first pass at 30% had not ended after 50 minutes (run P38, first
+  # attempt). A second pass on the global route's parasitics, at run P37's
+  # margins, repairs what the reroute of the first one left.
   set slew_margin [env_value DDE_GRT_SLEW_MARGIN 30]
   set cap_margin  [env_value DDE_GRT_CAP_MARGIN 20]
+  set grt_slew_margin [env_value DDE_GRT_ROUTED_SLEW_MARGIN 10]
+  set grt_cap_margin  [env_value DDE_GRT_ROUTED_CAP_MARGIN 10]
+  estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   legalize_and_reroute
   report_state "electrical repair"
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   legalize_and_reroute
   report_state "electrical repair, second pass"
 
@@ -165,8 +172,9 @@ if {[env_flag DDE_GRT_REPAIR]} {
 
   # Setup repair's moves and the hold buffers change loads again (run P37:
   # 360 pins over the slew limit after the electrical repair, 372 after
-  # hold); one more pass at the same margins ahead of the last diodes.
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # hold); one more pass on the global route's parasitics ahead of the last
+  # diodes.
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   legalize_and_reroute
   report_state "electrical repair after timing"
 
