@@ -149,9 +149,17 @@ if {[env_flag DDE_GRT_REPAIR]} {
   set cap_margin  [env_value DDE_GRT_CAP_MARGIN 20]
   set grt_slew_margin [env_value DDE_GRT_ROUTED_SLEW_MARGIN 10]
   set grt_cap_margin  [env_value DDE_GRT_ROUTED_CAP_MARGIN 10]
+  # The incremental route starts ahead of the repair, so that the global
+  # router knows the nets that its buffers create: started after it, the
+  # legalization stopped with a crash in the router's callback
+  # (GlobalRouter::addDirtyNet, run P38, second attempt).
   estimate_parasitics -placement
+  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  legalize_and_reroute
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  sta::with_output_to_variable text report_worst_slack -max
   report_state "electrical repair"
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   legalize_and_reroute
