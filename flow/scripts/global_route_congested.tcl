@@ -134,36 +134,9 @@ if {[env_flag DDE_GRT_REPAIR]} {
   # --------------------------------------------------------------------------
   # Nothing repaired the electrical limits after the tree, and the sign-off
   # found 4,166 pins over the slew limit at ss on run P36's final database.
-  # With margins of 10% (run P37) repair_design left no pin over its target
-  # by its own estimate, yet 360 were over the limit once the new buffers
-  # were legalized and their nets routed again, 407 after the hold buffers
-  # and diodes, and the sign-off found 757 on the final database, 692 of
-  # them under 0.6 ns (within 20% of the 0.5 ns limit). The first pass
-  # works at wider margins, which cover the detailed wires, on the
-  # placement's parasitics: on the global route's, each repaired net is
-  # routed again at once (FastRoute under the parasitics update), and a
-  # first pass at 30% had not ended after 50 minutes (run P38, first
-  # attempt). A second pass on the global route's parasitics, at run P37's
-  # margins, repairs what the reroute of the first one left.
-  set slew_margin [env_value DDE_GRT_SLEW_MARGIN 30]
-  set cap_margin  [env_value DDE_GRT_CAP_MARGIN 20]
-  set grt_slew_margin [env_value DDE_GRT_ROUTED_SLEW_MARGIN 10]
-  set grt_cap_margin  [env_value DDE_GRT_ROUTED_CAP_MARGIN 10]
-  # The incremental route starts ahead of the repair, so that the global
-  # router knows the nets that its buffers create: started after it, the
-  # legalization stopped with a crash in the router's callback
-  # (GlobalRouter::addDirtyNet, run P38, second attempt).
-  estimate_parasitics -placement
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  sta::with_output_to_variable text report_worst_slack -max
-  report_state "electrical repair"
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  repair_design -slew_margin 10 -cap_margin 10
   legalize_and_reroute
-  report_state "electrical repair, second pass"
+  report_state "electrical repair"
 
   # --------------------------------------------------------------------------
   # Setup and hold
@@ -177,14 +150,6 @@ if {[env_flag DDE_GRT_REPAIR]} {
   repair_timing -hold -hold_margin [env_value DDE_GRT_HOLD_MARGIN 0.05] -verbose
   legalize_and_reroute
   report_state "hold repair"
-
-  # Setup repair's moves and the hold buffers change loads again (run P37:
-  # 360 pins over the slew limit after the electrical repair, 372 after
-  # hold); one more pass on the global route's parasitics ahead of the last
-  # diodes.
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-  legalize_and_reroute
-  report_state "electrical repair after timing"
 
   # --------------------------------------------------------------------------
   # Antennas of the repaired nets
