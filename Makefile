@@ -63,7 +63,12 @@ GRT_REPAIR       ?= 1
 ECO_CLOCK_SPLIT   ?= 0
 ECO_REPAIR_DESIGN ?= 0
 # Setup sizing on the routed database; probe E8 ran without it (ECO_SETUP_REPAIR=0).
+# At a margin of 0.2 ns it sized the loads of 188 endpoints on run P37, and the
+# reroute of one of them through the read band cost 1.45 ns; at no margin it
+# sizes only the cells of the endpoints that miss.
 ECO_SETUP_REPAIR  ?= 1
+ECO_SETUP_MARGIN  ?= 0.0
+ECO_HOLD_MARGIN   ?= 0.05
 
 HASH_VIEWS     := $(call chain_hash,,scripts/restrict_cells.py scripts/cell_rules.py flow/platform.mk $(KIT_VIEWS))
 # Synthesis reads only the file list of the design description, which the
@@ -75,7 +80,7 @@ HASH_PLACE     := $(call chain_hash,$(HASH_GPL),flow/config.mk flow/scripts/scan
 HASH_CTS       := $(call chain_hash,$(HASH_PLACE),flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/cts_balance.tcl)
 HASH_ROUTE     := $(call chain_hash,$(HASH_CTS)$(ROUTE_CONGESTED)$(ROUTE_ITERATIONS)$(GRT_REPAIR),flow/config.mk flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/global_route_congested.tcl flow/scripts/clock_pin_split.tcl)
 HASH_FINAL     := $(call chain_hash,$(HASH_ROUTE),flow/config.mk flow/scripts/final_report.tcl)
-HASH_ECO       := $(call chain_hash,$(HASH_FINAL)$(ECO_CLOCK_SPLIT)$(ECO_REPAIR_DESIGN)$(ECO_SETUP_REPAIR),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
+HASH_ECO       := $(call chain_hash,$(HASH_FINAL)$(ECO_CLOCK_SPLIT)$(ECO_REPAIR_DESIGN)$(ECO_SETUP_REPAIR)$(ECO_SETUP_MARGIN)$(ECO_HOLD_MARGIN),flow/scripts/eco.tcl flow/scripts/extract_spef.tcl flow/scripts/pre_global_route.tcl)
 
 STAMP_VIEWS     := $(STAMPS)/views-$(HASH_VIEWS)
 STAMP_SYNTH     := $(STAMPS)/synth-$(HASH_SYNTH)
@@ -269,8 +274,6 @@ floorplan-selftest: $(STAMP_PLACE)
 ECO_DESIGN       ?= dde_top
 ECO_THREADS      ?= $(NUM_CORES)
 ECO_SDC          ?= flow/sdc/dde_flow.sdc
-ECO_SETUP_MARGIN ?= 0.2
-ECO_HOLD_MARGIN  ?= 0.05
 ECO_PARASITICS   ?= $(BUILD)/signoff/parasitics
 ECO_BUILD        := $(BUILD)/eco
 ECO_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

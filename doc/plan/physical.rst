@@ -713,6 +713,17 @@ Hold                   buffers, 0.05 ns margin
 Antennas again         two rounds for the nets that the repairs changed
 =====================  =========================================================
 
+At these margins (run P37) the repair left no pin over its target by its
+own estimate, yet 360 pins were over the limit once its buffers were
+legalized and their nets routed again, and the sign-off found 757 on the
+final database, 692 of them within 20% of the limit. Wider margins did not
+serve: a first pass at 30% and 20% on the placement's parasitics, followed
+by two at 10% on the global route's, resized 9,528 cells and ended the
+stage at -2.93 ns of setup at ss against -0.10 ns, with 331 pins over the
+slew limit against 407 (run P38). The same pass on the global route's
+parasitics routes each repaired net again at once and had not ended after
+50 minutes.
+
 The clock-pin limit at slow rests on P36's sign-off database, where the slow
 slew of a clock pin was 1.50 to 1.73 times its typical slew (median 1.61).
 The pins over the limit hang on gated leaves whose few sinks lie up to 465 um
@@ -722,19 +733,34 @@ left to the ECO stage, since on an overflowing route it took 25 minutes for
 42,000 nets.
 
 The ECO stage works on the routed database with the sign-off's extracted
-parasitics at ss, ff and tt. Its steps are listed in the following table.
+parasitics at ss, ff and tt. Its steps are listed in the following table, in
+the order in which they run.
 
 ==========================  ==============================================  =======
 Step                        Action                                          Default
 ==========================  ==============================================  =======
 Antennas                    nets over the rule on the detailed wires get    on
                             diodes with a 20% margin
+Macro inputs                an SRAM input over the rule, outside the clock  on
+                            tree and with 0.5 ns of setup slack, gets a
+                            ``buf_8`` at its pin
 Clock-pin slew              clock pins over 140 ps at tt go behind a        off
                             ``clkbuf_8`` at the centre of their pins
+Late port registers         the balance buffer nearest to a port register   0.45 ns
+                            later than the limit after its clock's mean at
+                            ss is taken out
 Electrical limits           ``repair_design`` for slew, capacitance and     off
                             fanout
-Setup                       sizing and pin swaps, 0.2 ns margin             on
+Slew sizing                 the driver of a net over the slew limit at ss   on
+                            takes the next stronger cell of its family,
+                            unless it is a flip-flop or has less than
+                            1.0 ns of setup slack
+Setup                       sizing and pin swaps on the endpoints that      on
+                            miss, flip-flops untouched
 Hold                        buffers, 0.05 ns margin                         on
+Hold from ports             a ``buf_1`` beside each load on a path from an  on
+                            input port with less than 0.05 ns of hold, if
+                            its setup slack at ss stays above 0.3 ns
 Route                       unchanged cells locked, changed nets rewired,   on
                             at most 40 detailed-routing iterations
 Antennas again              rounds of diodes and routing                    off
@@ -746,6 +772,24 @@ detailed route stalled near 550 violations (runs E3 and E5). Without them
 910 cells and 646 nets changed and the route ended clean after 16
 iterations (run E6). Setup repair does not buffer, because rebuffering a
 routed net stopped on RSZ-0074 or in the global router.
+
+Every cell that the ECO resizes or moves has its nets routed again, and a
+reroute can take a longer way than the flow's route did. On run P37 setup
+sizing at a margin of 0.2 ns took one path from +0.39 to -1.52 ns at ss
+this way, and on probe E9 the slew sizing of one driver on the decision
+unit's longest path took it from -0.06 to -0.43 ns; a resized flip-flop
+took its clock net with it. Sizing is therefore kept off flip-flops and off
+drivers with little slack, and setup repair works only on the endpoints
+that miss. The chain heads that ``scan_in`` reaches lie far inside the
+labeler, so their paths are long wires with little setup slack at ss;
+``repair_timing`` stopped short on them (RSZ-0064), and the last step
+buffers them load by load. This session reads the nets that it creates
+without wire (EST-0027), so its figures for them are estimates: on probe
+E11 it read 0.06 to 0.25 ns of setup at ss on the buffered chain heads
+where the sign-off read -0.21 to +0.03 ns, hence the wide setup floor. The
+reference register of the port budgets lay within 5 ps of each corner's
+mean in this session, so the budgets stand as the constraints give them.
+The records of these probes are in the run table (runs E8 to E11).
 
 
 12. Open Points

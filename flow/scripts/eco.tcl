@@ -46,6 +46,69 @@ read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typ  $::env(ECO_SPEF_TYP)
 
+# ----------------------------------------------------------------------------
+# Ports with a clocked budget
+# ----------------------------------------------------------------------------
+# The port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival). The sign-off loads one corner at a time and takes the
+# register nearest that corner's mean; this session holds three corners and
+# takes the one nearest all of them. The log gives that register's offset
+# from each corner's mean (within 5 ps on run P37's final database), so
+# the budgets are used as they stand.
+
+# Ports with a clocked budget, by clock: the ports whose paths the sign-off
+# times, without the clocks and the resets.
+proc clocked_ports {ports side} {
+  set found [dict create]
+  foreach port $ports {
+    if {$side eq "from"} {
+      set ends [find_timing_paths -from $port -path_delay min -group_path_count 1]
+      set property startpoint_clock
+    } else {
+      set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+      set property endpoint_clock
+    }
+    if {![llength $ends]} continue
+    set clock [sta::get_property [lindex $ends 0] $property]
+    if {$clock in {NULL {}}} continue
+    dict lappend found [get_name $clock] $port
+  }
+  return $found
+}
+
+# The reference register's offset from the clock's mean, in ns, per corner.
+proc reference_offsets {clock reference} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [::clock_arrival::at_vertex [lindex [[lindex $reference 3] vertices] 0] rise 1]
+  set offsets [dict create]
+  dict for {corner mean} $means {
+    dict set offsets $corner [expr {([dict get $arrivals $name $corner] - $mean) * 1e9}]
+  }
+  return $offsets
+}
+
+# test_mode and scan_en are timed in the flow's constraints, but every
+# sign-off mode holds them by case analysis, so they have no port paths.
+set static_ports [expr {[info exists ::env(ECO_STATIC_PORTS)] ? $::env(ECO_STATIC_PORTS) : "test_mode scan_en"}]
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_sources && $name ni $static_ports} { lappend data_inputs $port }
+}
+set clocked_inputs  [clocked_ports $data_inputs from]
+set clocked_outputs [clocked_ports [all_outputs] to]
+
+foreach clock [lsort -unique [concat [dict keys $clocked_inputs] [dict keys $clocked_outputs]]] {
+  set reference [at_mean_arrival $clock]
+  set offsets [reference_offsets $clock $reference]
+  utl::info FLW 74 [format "%s: reference %s lies %+.3f ns (slow), %+.3f ns (fast), %+.3f ns (typ) off the mean" \
+                      $clock [get_full_name [lindex $reference 3]] [dict get $offsets slow] [dict get $offsets fast] [dict get $offsets typ]]
+}
+
 # The routers of this session read none of the flow's settings, so the
 # flow's layer range and adjustments are set again: signals and clocks stay
 # on met1 to met4 as the requirements ask. Without the adjustments the
@@ -101,11 +164,81 @@ foreach net [$block getNets] {
 # P35). The margin keeps the rerouted nets under the rule.
 set antenna_margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 20}]
 set diode [expr {[info exists ::env(ECO_DIODE)] ? $::env(ECO_DIODE) : "sky130_fd_sc_hd__diode_2"}]
-if {[check_antennas]} {
+
+proc antenna_violators {report_file} {
+  check_antennas -report_file $report_file
+  set found {}
+  set net ""
+  set pin ""
+  set in [open $report_file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $in
+        utl::error FLW 77 "antenna violation outside a net and pin in $report_file: $line"
+      }
+      dict set found "$net $pin" [list $net $pin]
+    }
+  }
+  close $in
+  return [dict values $found]
+}
+
+set routed_violators [antenna_violators $output.antenna_routed.rpt]
+if {[llength $routed_violators]} {
   repair_antennas $diode -ratio_margin $antenna_margin
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas into macro inputs
+# ----------------------------------------------------------------------------
+# The SRAM's inputs have a gate area of 0.06 um2 in the run-time LEF, so a
+# long met4 wire into one breaks the rule whatever diodes it carries: on
+# probe E8, 18 of the 22 nets left were SRAM inputs at ratios of 3,487 to
+# 17,629, each behind up to 22 diodes. A macro input over the rule on the
+# routed wires, outside the clock tree and with setup slack at slow above
+# ECO_MACRO_BUFFER_SLACK, gets a buffer of its own at the pin, so that the
+# long wire ends on a standard cell's gate and only a short stub reaches
+# the macro. buf_8 has 12 times the gate area of an SRAM input.
+set macro_buffer [expr {[info exists ::env(ECO_MACRO_BUFFER)] ? $::env(ECO_MACRO_BUFFER) : "sky130_fd_sc_hd__buf_8"}]
+set macro_buffer_slack [expr {[info exists ::env(ECO_MACRO_BUFFER_SLACK)] ? $::env(ECO_MACRO_BUFFER_SLACK) : 0.5}]
+set macro_buffers 0
+set macro_skipped 0
+foreach violator $routed_violators {
+  lassign $violator net_name pin_name
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set db_net [$iterm getNet]
+  if {[$db_net getSigType] eq "CLOCK" || [$iterm getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
+    incr macro_skipped
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    utl::error FLW 80 "no single timing pin for $pin_name"
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack < $macro_buffer_slack} {
+    incr macro_skipped
+    utl::info FLW 78 "antenna on $pin_name left to diodes: setup slack [format %.3f $slack] ns"
+    continue
+  }
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr macro_buffers
+  insert_buffer -buffer_cell $macro_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name eco_antbuf_$macro_buffers -net_name eco_antnet_$macro_buffers
+}
+utl::info FLW 79 "$macro_buffers macro inputs over the antenna rule behind a buffer of their own, $macro_skipped left to diodes"
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew at typical
@@ -170,6 +303,122 @@ if {$split_clocks} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers late against their clock's mean arrival
+# ----------------------------------------------------------------------------
+# The port budgets count from the clock's mean arrival, and the
+# specification bounds how far a port register's clock may stray from it.
+# The tree step put clkbuf_2 balance buffers ahead of branches that were
+# early then; the route stage's clock-pin clusters later put a clkbuf_8
+# ahead of some of the same leaves. On probe E8 the framing unit's input
+# registers arrived 0.511 ns after the mean at ss, behind three balance
+# buffers (0.83 ns) and a cluster buffer (0.31 ns). For each port register
+# later than ECO_PORT_LATE at slow, the balance buffer nearest to it on its
+# clock path is taken out, its loads joined to its input net; the timing
+# is then read again.
+set port_late [expr {[info exists ::env(ECO_PORT_LATE)] ? $::env(ECO_PORT_LATE) : 0.45}]
+set port_late_rounds [expr {[info exists ::env(ECO_PORT_LATE_ROUNDS)] ? $::env(ECO_PORT_LATE_ROUNDS) : 4}]
+
+proc port_registers {} {
+  global clocked_inputs clocked_outputs
+  set names [dict create]
+  set inputs  [concat {*}[dict values $clocked_inputs]]
+  set outputs [concat {*}[dict values $clocked_outputs]]
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] { dict set names [get_full_name $cell] 1 }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] { dict set names [get_full_name $cell] 1 }
+  return $names
+}
+
+# {register clock-pin} of port registers later than the limit at slow.
+proc late_port_registers {registers limit} {
+  set late {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means slow]} continue
+    set mean [dict get $means slow]
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} continue
+      set inst [get_full_name [$pin instance]]
+      if {![dict exists $registers $inst]} continue
+      set off [expr {([dict get $corners slow] - $mean) * 1e9}]
+      if {$off > $limit} { lappend late [list $inst $off [sta::sta_to_db_pin $pin]] }
+    }
+  }
+  return $late
+}
+
+# The balance buffer nearest to a clock pin on its way to the root.
+proc nearest_balance_buffer {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "NULL" }
+    set inst [$driver getInst]
+    if {[string match clkbuf_balance_* [$inst getName]]} { return $inst }
+    # A tree buffer's input is A, a clock gate's is CLK; the clock port,
+    # which no instance drives, ends the walk.
+    set next "NULL"
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set next [$candidate getNet]
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+proc bypass_buffer {inst} {
+  set in_net "NULL"
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set in_net [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set out_net [$iterm getNet] }
+  }
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    utl::error FLW 84 "[$inst getName] has no input or output net"
+  }
+  set moved 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+    incr moved
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $moved
+}
+
+set registers [port_registers]
+set bypassed 0
+for {set round 1} {$round <= $port_late_rounds} {incr round} {
+  set late [late_port_registers $registers $port_late]
+  if {![llength $late]} break
+  set buffers [dict create]
+  foreach entry $late {
+    lassign $entry inst off iterm
+    set buffer [nearest_balance_buffer $iterm]
+    if {$buffer eq "NULL"} {
+      utl::info FLW 85 "port register $inst [format %.3f $off] ns after the mean at slow, no balance buffer on its clock path"
+      continue
+    }
+    dict set buffers [$buffer getName] $buffer
+  }
+  if {![dict size $buffers]} break
+  dict for {name buffer} $buffers {
+    set loads [bypass_buffer $buffer]
+    incr bypassed
+    utl::info FLW 86 "round $round: balance buffer $name taken out, its $loads loads joined to its input net"
+  }
+  sta::with_output_to_variable text report_worst_slack -max
+}
+set late [late_port_registers $registers $port_late]
+utl::info FLW 87 "[dict size $registers] port registers; $bypassed balance buffers taken out; [llength $late] port registers later than [format %.3f $port_late] ns after the mean at slow"
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout; then timing
 # ----------------------------------------------------------------------------
 # Nothing repaired the electrical limits after the tree: the route's diodes
@@ -177,6 +426,106 @@ if {$split_clocks} {
 # resizer estimates the new nets from their placement (EST-0027).
 if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
   repair_design
+}
+
+# ----------------------------------------------------------------------------
+# Slew by driver sizing
+# ----------------------------------------------------------------------------
+# Most nets over the slew limit at ss on run P37's ECO database (782 pins on
+# 244 nets) were long nets behind buf_8, the largest buffer of the
+# restricted list, which only a new buffer mends; about a third had a
+# weaker driver. Those drivers take the next stronger cell of their own
+# family, which keeps each net's wires and changes only the pin shapes of
+# one cell. Each round reads the slow corner again.
+set sizing_rounds [expr {[info exists ::env(ECO_SLEW_SIZING)] ? $::env(ECO_SLEW_SIZING) : 2}]
+set dont_use_names [expr {[info exists ::env(ECO_DONT_USE)] ? $::env(ECO_DONT_USE) : {}}]
+
+proc slew_violator_nets {corner} {
+  sta::with_output_to_variable report \
+    [list report_check_types -max_slew -violators -corner $corner]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} {
+      utl::error FLW 75 "no net found for the slew violator $name"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  return [dict values $nets]
+}
+
+# The next stronger cell of the driver's family, or "" at the top of it.
+proc stronger_cell {master} {
+  global dont_use_names
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    set size [string range $name [string length ${family}_] end]
+    if {[string range $name 0 [string length $family]] ne "${family}_" || ![string is digit -strict $size]} continue
+    if {$name in $dont_use_names} continue
+    if {$size > $drive && ($best eq "" || $size < $best_drive)} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+# A resized cell is legalized and its nets are routed again. On probe E9 a
+# driver on the decision unit's longest path (o211ai_1 to o211ai_2) was
+# sized, and the reroute of its nets took that path from -0.06 to -0.43 ns
+# at ss; a flip-flop that moves takes its clock net with it, and seven clock
+# pins then broke the slew limit at tt. So flip-flops are never sized here,
+# and a driver is sized only with at least ECO_SIZING_SLACK of setup slack
+# at slow.
+set sizing_slack [expr {[info exists ::env(ECO_SIZING_SLACK)] ? $::env(ECO_SIZING_SLACK) : 1.0}]
+
+proc size_slew_drivers {} {
+  global sizing_slack
+  set register_names [dict create]
+  foreach register [all_registers -cells] { dict set register_names [get_full_name $register] 1 }
+  set sized 0
+  set at_top 0
+  set critical 0
+  foreach net [slew_violator_nets slow] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    set inst [get_cells -of_objects $drivers]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isBlock]} continue
+    if {[dict exists $register_names [get_full_name $inst]] || [get_property $drivers slack_max] < $sizing_slack} {
+      incr critical
+      continue
+    }
+    set master [[$db_inst getMaster] getName]
+    set target [stronger_cell $master]
+    if {$target eq ""} {
+      incr at_top
+      continue
+    }
+    replace_cell $inst $target
+    incr sized
+  }
+  return [list $sized $at_top $critical]
+}
+
+for {set round 1} {$round <= $sizing_rounds} {incr round} {
+  set before [llength [slew_violator_nets slow]]
+  lassign [size_slew_drivers] sized at_top critical
+  set after [llength [slew_violator_nets slow]]
+  utl::info FLW 76 "slew sizing round $round: $before nets over the slew limit at slow, $sized drivers sized up, $at_top already the strongest of their family, $critical flip-flops or drivers under [format %.2f $sizing_slack] ns of slack left, $after nets over it after (estimated)"
+  if {!$sized} break
 }
 
 # Unbuffering and rebuffering rebuild a net from the routed database's own
@@ -188,16 +537,106 @@ set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_M
 
 # On run P37 the sizing and the reroute of its nets through the read band
 # cost 1.45 ns of setup (probe E8 ran without it).
+# Flip-flops keep their size, so that no clock net is routed again.
 if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+  set registers [all_registers -cells]
+  set_dont_touch $registers
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence $setup_moves
+  unset_dont_touch $registers
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Hold from the input ports, load by load
+# ----------------------------------------------------------------------------
+# Each scan chain starts on the flip-flop nearest its scan_in pin, which on
+# run P37 still lay far inside the labeler, so the path is a long wire
+# whose delay at ff is a third of that at ss. repair_timing buffers such a
+# net at its driver and stopped there (RSZ-0064), since the delay that hold
+# at ff asks costs about three times as much setup at ss. Probe E8's
+# sign-off found five chain heads short of hold by 11 to 36 ps at ff, each
+# with 0.34 to 0.6 ns of setup slack at ss. Here each load short of
+# ECO_PORT_HOLD_TARGET of hold on a path from an input port gets one buf_1
+# beside it, for up to ECO_PORT_HOLD_ROUNDS rounds, if its setup slack at
+# slow is at least ECO_PORT_HOLD_SETUP; a buffer that leaves less than
+# ECO_PORT_HOLD_FLOOR comes out again. The floor is wide because this
+# session reads the new nets without wire (EST-0027): on probe E11 it read
+# 0.06 to 0.25 ns of setup at ss on the buffered chain heads where the
+# sign-off read -0.21 to +0.03 ns, and 0.03 ns of hold at ff where the
+# sign-off read 0.11 to 0.22 ns. Estimating the placement's parasitics and
+# reading the extraction over them stopped repair with EST-0104.
+set port_hold_buffer [expr {[info exists ::env(ECO_PORT_HOLD_BUFFER)] ? $::env(ECO_PORT_HOLD_BUFFER) : "sky130_fd_sc_hd__buf_1"}]
+set port_hold_setup  [expr {[info exists ::env(ECO_PORT_HOLD_SETUP)] ? $::env(ECO_PORT_HOLD_SETUP) : 0.2}]
+set port_hold_rounds [expr {[info exists ::env(ECO_PORT_HOLD_ROUNDS)] ? $::env(ECO_PORT_HOLD_ROUNDS) : 4}]
+
+proc port_hold_shortfalls {margin} {
+  global clocked_inputs
+  set found [dict create]
+  set inputs [concat {*}[dict values $clocked_inputs]]
+  foreach corner {fast typ slow} {
+    foreach end [find_timing_paths -from $inputs -path_delay min -corner $corner \
+                   -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [sta::get_property $end endpoint]]
+      set slack [sta::get_property $end slack]
+      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+        dict set found $pin $slack
+      }
+    }
+  }
+  return $found
+}
+
+set port_hold_target [expr {[info exists ::env(ECO_PORT_HOLD_TARGET)] ? $::env(ECO_PORT_HOLD_TARGET) : 0.05}]
+set port_hold_floor  [expr {[info exists ::env(ECO_PORT_HOLD_FLOOR)] ? $::env(ECO_PORT_HOLD_FLOOR) : 0.3}]
+set port_hold_buffers 0
+set port_hold_undone 0
+for {set round 1} {$round <= $port_hold_rounds} {incr round} {
+  set short [port_hold_shortfalls $port_hold_target]
+  if {![dict size $short]} break
+  set inserted 0
+  dict for {name slack} $short {
+    if {[info exists blocked($name)]} continue
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $port_hold_setup} {
+      utl::info FLW 81 "hold from a port at $name: [format %.3f $slack] ns left, setup slack [format %.3f $setup] ns at slow"
+      continue
+    }
+    set db_inst [[sta::sta_to_db_pin $pin] getInst]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$db_inst getLocation] x y
+    incr port_hold_buffers
+    incr inserted
+    insert_buffer -buffer_cell $port_hold_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_porthold_$port_hold_buffers -net_name eco_portholdnet_$port_hold_buffers
+    # A buffer that takes the load's setup slack at slow under the floor
+    # comes out again, and the load is left as it was.
+    if {[get_property $pin slack_max] < $port_hold_floor} {
+      bypass_buffer [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+      incr port_hold_undone
+      incr inserted -1
+      utl::info FLW 91 "hold from a port at $name: buffer taken out again, setup slack at slow would fall under [format %.3f $port_hold_floor] ns"
+      set blocked($name) 1
+    }
+  }
+  utl::info FLW 82 "port hold round $round: [dict size $short] loads short of the hold margin, $inserted buffers inserted"
+  if {!$inserted} break
+}
+set short [port_hold_shortfalls $port_hold_target]
+utl::info FLW 83 "[dict size $short] loads on paths from input ports short of [format %.3f $port_hold_target] ns of hold after [expr {$port_hold_buffers - $port_hold_undone}] buffers (estimated)"
 
 puts "ECO repaired, estimated"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $output.electrical.rpt
+
+# A probe of the repairs alone stops here, before any placement or route.
+if {[info exists ::env(ECO_ESTIMATE_ONLY)] && $::env(ECO_ESTIMATE_ONLY)} {
+  utl::info FLW 88 "estimate only: no database written"
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
