@@ -274,7 +274,6 @@ floorplan-selftest: $(STAMP_PLACE)
 ECO_DESIGN       ?= dde_top
 ECO_THREADS      ?= $(NUM_CORES)
 ECO_SDC          ?= flow/sdc/dde_flow.sdc
-ECO_PARASITICS   ?= $(BUILD)/signoff/parasitics
 ECO_BUILD        := $(BUILD)/eco
 ECO_RULES_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ECO_RULES_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -282,13 +281,12 @@ ECO_RULES_tt_025C_1v80 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
+# The ECO reads the final database's own extraction. The sign-off's SPEF is
+# not taken over: after a sign-off of the ECO's result it describes 7_eco,
+# not 6_final, whatever its date.
 define eco_parasitics
-	if [ $(ECO_PARASITICS)/$(1).spef -nt $(RESULTS)/6_final.odb ]; then \
-	  cp $(ECO_PARASITICS)/$(1).spef $(ECO_BUILD)/$(1).spef; \
-	else \
-	  EXTRACT_ODB=$(RESULTS)/6_final.odb EXTRACT_RULES=$(ECO_RULES_$(1)) EXTRACT_SPEF=$(ECO_BUILD)/$(1).spef \
-	    openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/extract_spef.tcl > $(ECO_BUILD)/$(1)_spef.log; \
-	fi
+	EXTRACT_ODB=$(RESULTS)/6_final.odb EXTRACT_RULES=$(ECO_RULES_$(1)) EXTRACT_SPEF=$(ECO_BUILD)/$(1).spef \
+	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/extract_spef.tcl > $(ECO_BUILD)/$(1)_spef.log
 endef
 
 eco: $(STAMP_ECO)
