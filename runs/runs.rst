@@ -111,6 +111,10 @@ P37   clean checkout c91f3a0    5_1 grt   -0.10 g    n/a        -0.13 g    -0.02
 P37   P37, ECO, lean            7_eco     -1.52      n/a        n/a        -0.04     210       0        620,012     ``p37_grt_repair.rst``
 E7    P37, ECO, repair_design   7_eco     n/a        n/a        n/a        n/a       n/a       19       n/a         ``p37_grt_repair.rst``
 E8    P37, ECO, no sizing       7_eco     -0.08      n/a        n/a        -0.04     n/a       0        n/a         ``p37_grt_repair.rst``
+P38   P37 tree, margins 30/20  5_1 grt   -2.93 g    n/a        -32.48 g   -0.02 g   n/a       n/a      n/a         ``p38_eco_steps.rst``
+E9    P37, ECO, macro buffers   7_eco     -0.43      n/a        n/a        -0.04     n/a       0        n/a         ``p38_eco_steps.rst``
+E10   E9, port registers, hold  7_eco     -0.46      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
+E11   E10, sizing limited       7_eco     -0.21      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -162,3 +166,8 @@ G1's and P37's grt rows give the route stage's own estimate at slow after
 its last antenna round, their DRC column the router's count after 20
 iterations; P37's 7_eco row gives the sign-off's figures, with hold as the
 worst corner's (ff).
+P38's row gives the route stage's own estimate at slow after its last
+antenna round; the run was stopped as its detailed routing began. E9 to
+E11 are ECO probes on P37's final database, each judged by the sign-off's
+slack, clock, electrical and antenna checks; their hold is the worst
+corner's (ff), their DRC column the ECO route's own count.

@@ -777,7 +777,7 @@ Every cell that the ECO resizes or moves has its nets routed again, and a
 reroute can take a longer way than the flow's route did. On run P37 setup
 sizing at a margin of 0.2 ns took one path from +0.39 to -1.52 ns at ss
 this way, and on probe E9 the slew sizing of one driver on the decision
-unit's longest path took it from -0.06 to -0.43 ns; a resized flip-flop
+unit's longest path added 0.55 ns to it (-0.43 ns); a resized flip-flop
 took its clock net with it. Sizing is therefore kept off flip-flops and off
 drivers with little slack, and setup repair works only on the endpoints
 that miss. The chain heads that ``scan_in`` reaches lie far inside the
