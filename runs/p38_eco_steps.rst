@@ -121,10 +121,68 @@ hold in the ECO's estimate and keeps 0.3 ns of setup at slow, the margin
 that E11 showed.
 
 
+3. Sign-Off of the ECO Stage (Run P37 at f2d23df)
+==================================================
+
+P37's checkout was brought to commit ``f2d23df``, whose route-stage inputs
+are those of P37's route, and ``make signoff NUM_CORES=12`` with
+``--record`` redid the ECO stage on P37's final database (with its own
+extraction, now made every time) and ran every own check and the whole
+sign-off. The ECO's lines::
+
+    [INFO FLW-0079] 36 macro inputs over the antenna rule behind a buffer of their own, 3 left to diodes
+    [INFO FLW-0086] round 1: balance buffer clkbuf_balance_11 taken out, its 2 loads joined to its input net
+    [INFO FLW-0076] slew sizing round 1: 216 nets over the slew limit at slow, 76 drivers sized up, 68 already the strongest of their family, 50 flip-flops or drivers under 1.00 ns of slack left, 155 nets over it after (estimated)
+    [INFO RSZ-0051] Resized 32 instances: 30 up, 2 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 23 hold buffers.
+    [INFO FLW-0083] 4 loads on paths from input ports short of 0.050 ns of hold after 3 buffers (estimated)
+    [INFO FLW-0061] 733 cells new, resized or moved; wires of 490 nets removed
+
+Its route ended clean after 21 iterations. The sign-off ended ``SIGNOFF
+FAIL`` with 23 checks passed, only because the clocks check now passes and
+its pending row had to go; with that row removed, the same checks judged
+again give the verdict recorded in the README. The figures:
+
+==========================================  ==============  ==============
+Figure                                      P37, first ECO  P37 at f2d23df
+==========================================  ==============  ==============
+Setup at ss, func                           -1.52 ns (188)  -6.40 ns (7)
+Output setup at ss                          -0.13 ns        -0.10 ns (7)
+Hold at ff                                  -0.039 ns       -0.026 ns (3)
+Port-register skew at ss                    0.510 ns        0.461 ns
+Clock pins over 150 ps at tt                0               0
+Pins over the slew limit at ss              782             683
+Nets over the antenna rule                  23              12
+Routing, DRC, LVS                           clean           clean
+Cell area                                   620,012 um2     620,822 um2
+Power at the workload (estimate)            130.8 mW        130.9 mW
+==========================================  ==============  ==============
+
+All seven setup misses lie behind one net, ``_039919_``: a ``nand2_1``
+(``_091028_``) drives four pins within 40 um of each other, one of whose
+loads (``_091066_``) moved 14 um in the ECO's legalization. The ECO's
+route took the net around a loop of 720 fF, so its loads see 11.9 ns of
+slew at ss; the same net is the worst slew pin and one of the antenna
+nets. On probe E11, with the same steps but a different hold repair on the
+ports, no path through that net missed, and setup missed only on scan
+chain heads (-0.21 ns). The three hold misses at ff are chain heads that the ECO left
+without their buffer because one would take their setup at ss under its
+0.3 ns floor. The ECO does not yet compare a rerouted net's length with its
+pins' spread; such a check, and a second route of any net that fails it,
+is the next step.
+
+The own checks: the clock report fails at ss (insertion 5.22 to 6.01 ns,
+skew 0.791 ns) and passes at ff, and ``make worst-case`` fails as listed;
+capture, clock gating (73.5%), the cell audit, scan shift and four-state
+simulation pass.
+
+
 3. Not Checked
 ==============
 
 - P38's database was not detail-routed or signed off.
+- The ECO's own estimates of the nets that it creates have no wire
+  (EST-0027), so its figures for them are estimates only.
 - E9 to E11 ran only the sign-off's slack, clock, electrical, antenna and
   routing checks; DRC, LVS and the project's own checks were not run on
   them.

@@ -115,6 +115,7 @@ P38   P37 tree, margins 30/20  5_1 grt   -2.93 g    n/a        -32.48 g   -0.02 
 E9    P37, ECO, macro buffers   7_eco     -0.43      n/a        n/a        -0.04     n/a       0        n/a         ``p38_eco_steps.rst``
 E10   E9, port registers, hold  7_eco     -0.46      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
 E11   E10, sizing limited       7_eco     -0.21      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
+P37   P37, ECO at f2d23df       7_eco     -6.40      n/a        n/a        -0.03     210       0        620,822     ``p38_eco_steps.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -171,3 +172,6 @@ antenna round; the run was stopped as its detailed routing began. E9 to
 E11 are ECO probes on P37's final database, each judged by the sign-off's
 slack, clock, electrical and antenna checks; their hold is the worst
 corner's (ff), their DRC column the ECO route's own count.
+The row of P37's ECO at f2d23df gives the sign-off's figures of
+``make signoff`` on P37's checkout brought to that commit, with hold as the
+worst corner's (ff) and the ECO route's own count.
