@@ -167,9 +167,13 @@ nets. On probe E11, with the same steps but a different hold repair on the
 ports, no path through that net missed, and setup missed only on scan
 chain heads (-0.21 ns). The three hold misses at ff are chain heads that the ECO left
 without their buffer because one would take their setup at ss under its
-0.3 ns floor. The ECO does not yet compare a rerouted net's length with its
-pins' spread; such a check, and a second route of any net that fails it,
-is the next step.
+0.3 ns floor. The detour is the global router's: the ECO's incremental route gave
+the net 102 guides spanning 752 x 1,180 um (x 759 to 1,511 um, y 14 to
+1,194 um) for pins within 40 um, and the detailed route followed them
+(277 wire points over the same span), read from ``7_eco.odb`` with odb.
+The ECO does not yet compare a rerouted net's guides with its pins'
+spread; such a check, with a remedy for the nets that fail it, is the next
+step.
 
 The own checks: the clock report fails at ss (insertion 5.22 to 6.01 ns,
 skew 0.791 ns) and passes at ff, and ``make worst-case`` fails as listed;
