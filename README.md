@@ -47,7 +47,7 @@ worst-case`), for which no bounded change below about 150,000 um2 is known
 ("Swingle-DDE Labeler", section 10.4). Clock pins, port-register skew, IR
 drop, simulation, equivalence, crossings, placement and the grid pass. The
 figures below come from commit `f2d23df`'s run, and the CI dry run of
-commit `CIREF` passed in CITIME s with an empty HOME.
+commit `ad26cdc` passed in 703 s with an empty HOME.
 
 ## Targets and results
 
@@ -90,7 +90,7 @@ the kit's typical-only view and is an estimate.
 | Slew and capacitance | Liberty's and the constraints' limits | 683 pins over 0.5 ns and 6 over capacitance at ss (782 and 7 after P37's first ECO); 65 and 4 at tt, 44 and 3 at ff | `signoff` electrical, run P37 at `f2d23df` |
 | Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139 ps, port registers within 0.461 ns of the mean (0.510 after P37's first ECO) | `signoff` clocks, run P37 at `f2d23df` |
 | Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P37 at `f2d23df` |
-| CI time | aim of 20 minutes | about 11 minutes (637 s) | CI dry run of commit `b2e9c3e` |
+| CI time | aim of 20 minutes | about 12 minutes (703 s) | CI dry run of commit `ad26cdc` |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | pins, supplies, obstructions and constraints pass; model port slacks within 3.8 ps at ss and 1.3 ps at ff | `scripts/check_handoff.py`, run H4 on P32's final database |
 
 ## What is closed and what is open
