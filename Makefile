@@ -289,30 +289,39 @@ orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 # not taken over: after a sign-off of the ECO's result it describes 7_eco,
 # not 6_final, whatever its date.
 define eco_parasitics
-	EXTRACT_ODB=$(RESULTS)/6_final.odb EXTRACT_RULES=$(ECO_RULES_$(1)) EXTRACT_SPEF=$(ECO_BUILD)/$(1).spef \
-	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/extract_spef.tcl > $(ECO_BUILD)/$(1)_spef.log
+	EXTRACT_ODB=$(RESULTS)/$(2).odb EXTRACT_RULES=$(ECO_RULES_$(1)) EXTRACT_SPEF=$(ECO_BUILD)/$(2)_$(1).spef \
+	  openroad -exit -no_init -no_splash -threads $(ECO_THREADS) flow/scripts/extract_spef.tcl > $(ECO_BUILD)/$(2)_$(1)_spef.log
+endef
+
+# One round of flow/scripts/eco.tcl on $(1).odb and its extraction, written
+# as $(2).*. The stage runs two: the first on the route's database, the
+# second on the first's result, whose extraction then holds the first
+# round's new nets with their wires.
+define eco_round
+	$(call eco_parasitics,ss_100C_1v60,$(1))
+	$(call eco_parasitics,ff_n40C_1v95,$(1))
+	$(call eco_parasitics,tt_025C_1v80,$(1))
+	ECO_THREADS=$(ECO_THREADS) ECO_ODB=$(RESULTS)/$(1).odb ECO_OUT=$(RESULTS) ECO_NAME=$(2) ECO_SDC=$(ECO_SDC) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
+	ECO_SLOW_LIBS="$(VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	ECO_FAST_LIBS="$(VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	ECO_TYP_LIBS="$(VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
+	ECO_SPEF_SLOW=$(ECO_BUILD)/$(1)_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_BUILD)/$(1)_ff_n40C_1v95.spef \
+	ECO_SPEF_TYP=$(ECO_BUILD)/$(1)_tt_025C_1v80.spef ECO_GRT_TCL=flow/scripts/pre_global_route.tcl \
+	ECO_SIGNAL_LAYERS=$(call orfs_value,MIN_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
+	ECO_CLOCK_LAYERS=$(call orfs_value,MIN_CLK_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
+	ECO_RC_TCL=$(VIEWS)/sky130hd/setRC.tcl ECO_DONT_USE="$(call orfs_value,DONT_USE_CELLS)" \
+	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
+	  openroad -exit -no_init -no_splash flow/scripts/eco.tcl > $(ECO_BUILD)/$(2).log
 endef
 
 eco: $(STAMP_ECO)
 
 $(STAMP_ECO): $(STAMP_FINAL)
 	mkdir -p $(ECO_BUILD)
-	$(call eco_parasitics,ss_100C_1v60)
-	$(call eco_parasitics,ff_n40C_1v95)
-	$(call eco_parasitics,tt_025C_1v80)
-	ECO_THREADS=$(ECO_THREADS) ECO_ODB=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS) ECO_SDC=$(ECO_SDC) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) \
-	ECO_SLOW_LIBS="$(VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
-	ECO_FAST_LIBS="$(VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
-	ECO_TYP_LIBS="$(VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)" \
-	ECO_SPEF_SLOW=$(ECO_BUILD)/ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_BUILD)/ff_n40C_1v95.spef \
-	ECO_SPEF_TYP=$(ECO_BUILD)/tt_025C_1v80.spef ECO_GRT_TCL=flow/scripts/pre_global_route.tcl \
-	ECO_SIGNAL_LAYERS=$(call orfs_value,MIN_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
-	ECO_CLOCK_LAYERS=$(call orfs_value,MIN_CLK_ROUTING_LAYER)-$(call orfs_value,MAX_ROUTING_LAYER) \
-	ECO_RC_TCL=$(VIEWS)/sky130hd/setRC.tcl ECO_DONT_USE="$(call orfs_value,DONT_USE_CELLS)" \
-	ECO_FILL_CELLS="$(call orfs_value,FILL_CELLS)" \
-	  openroad -exit -no_init -no_splash flow/scripts/eco.tcl > $(ECO_BUILD)/eco.log
+	$(call eco_round,6_final,7_eco_1)
+	$(call eco_round,7_eco_1,7_eco)
 	klayout -zz -rd design_name=$(ECO_DESIGN) -rd in_def=$(RESULTS)/7_eco.def \
 	  -rd in_files="$(call orfs_value,GDSOAS_FILES)" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(RESULTS)/7_eco.gds -rd tech_file=$(call orfs_value,OBJECTS_DIR)/klayout.lyt \

@@ -440,12 +440,13 @@ if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
 set sizing_rounds [expr {[info exists ::env(ECO_SLEW_SIZING)] ? $::env(ECO_SLEW_SIZING) : 2}]
 set dont_use_names [expr {[info exists ::env(ECO_DONT_USE)] ? $::env(ECO_DONT_USE) : {}}]
 
-proc slew_violator_nets {corner} {
+proc slew_violator_nets {corner {above 0.0}} {
   sta::with_output_to_variable report \
     [list report_check_types -max_slew -violators -corner $corner]
   set nets [dict create]
   foreach line [split $report "\n"] {
     if {![string match "*(VIOLATED)*" $line]} continue
+    if {[lindex $line 2] < $above} continue
     set name [lindex $line 0]
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
@@ -527,6 +528,358 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
   utl::info FLW 76 "slew sizing round $round: $before nets over the slew limit at slow, $sized drivers sized up, $at_top already the strongest of their family, $critical flip-flops or drivers under [format %.2f $sizing_slack] ns of slack left, $after nets over it after (estimated)"
   if {!$sized} break
 }
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance by repeaters
+# ----------------------------------------------------------------------------
+# On run P39's ECO database the sign-off found 653 pins over the slew limit
+# at ss on 159 nets, 81 of them behind buf_8, which no sizing helps: most are
+# two-pin nets between the route stage's wire buffers, 430 to 710 um apart,
+# whose routes around the SRAMs carry 130 to 470 fF (net40649, 636 um of
+# pins and 469 fF, 2.58 ns at its load). Two SRAM read-data pins were over
+# their capacitance limit on the same kind of wire. On probe E15 a repeater
+# on each of the 127 nets over the limit in this session's estimate left
+# 103 markers after 40 detailed-routing iterations, most in the read band,
+# so only nets over ECO_REPEATER_SLEW at slow and nets over their
+# capacitance limit are taken. Each such net, outside
+# the clock tree and with ECO_REPEATER_SLACK of setup slack at slow on the
+# loads that move, gets one ECO_REPEATER: a two-pin net at the middle
+# between its pins, a net with more loads in front of its far half (the
+# loads beyond the median distance from the driver), half way between the
+# driver and their centre, and a macro's output net at the macro's pin, so
+# that the macro drives a stub. A place inside an SRAM's outline moves to
+# the nearest point just outside it. This session reads the new nets
+# without wire (EST-0027), so the sign-off judges the result.
+set repeaters_on   [expr {[info exists ::env(ECO_REPEATERS)] ? $::env(ECO_REPEATERS) : 1}]
+set repeater_cell  [expr {[info exists ::env(ECO_REPEATER)] ? $::env(ECO_REPEATER) : "sky130_fd_sc_hd__buf_8"}]
+set repeater_slack [expr {[info exists ::env(ECO_REPEATER_SLACK)] ? $::env(ECO_REPEATER_SLACK) : 0.2}]
+set repeater_slew  [expr {[info exists ::env(ECO_REPEATER_SLEW)] ? $::env(ECO_REPEATER_SLEW) : 0.7}]
+
+proc capacitance_violator_nets {corner} {
+  sta::with_output_to_variable report \
+    [list report_check_types -max_capacitance -violators -corner $corner]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} {
+      utl::error FLW 97 "no net found for the capacitance violator $name"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  return [dict values $nets]
+}
+
+# Macro outlines, in database units, 2 um wider on each side.
+proc macro_boxes {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+                        [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+  }
+  return $boxes
+}
+
+# A point inside a macro's outline moves to the nearest edge of it.
+proc outside_macros {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc pin_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set repeaters 0
+set repeater_skips [dict create slack 0 clock 0 driver 0]
+if {$repeaters_on} {
+  set boxes [macro_boxes]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set candidates [dict create]
+  foreach net [slew_violator_nets slow $repeater_slew] {
+    dict set candidates [get_full_name $net] $net
+  }
+  foreach net [capacitance_violator_nets slow] {
+    dict set candidates [get_full_name $net] $net
+  }
+  dict for {net_name net} $candidates {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      dict incr repeater_skips clock
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {$driver ne ""} { set driver "many" } else { set driver $iterm }
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set ports [$db_net getBTerms]
+    if {$driver in {"" many} || [llength $ports] > 1 || ([llength $ports] && [llength $loads]) || (![llength $ports] && ![llength $loads])} {
+      dict incr repeater_skips driver
+      continue
+    }
+    lassign [pin_centre $driver] dx dy
+    set targets {}
+    if {[llength $ports]} {
+      # An output port alone on its net: the repeater takes the port.
+      lassign [pin_centre [lindex $ports 0]] px py
+      lassign [outside_macros [expr {($dx + $px) / 2.0}] [expr {($dy + $py) / 2.0}] $boxes] x y
+      set port [get_ports [[lindex $ports 0] getName]]
+      set ends [find_timing_paths -to $port -path_delay max -corner slow]
+      set slack [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : ""}]
+      if {$slack ne "" && $slack < $repeater_slack} {
+        dict incr repeater_skips slack
+        utl::info FLW 98 [format "%s over the slew or capacitance limit kept: setup slack %.3f ns at slow" $net_name $slack]
+        continue
+      }
+      incr repeaters
+      insert_buffer -buffer_cell $repeater_cell -net $net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_repeater_$repeaters -net_name eco_repeaternet_$repeaters
+      continue
+    }
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set targets $loads
+      set x $dx
+      set y $dy
+    } else {
+      set ranked [lsort -real -index 0 [lmap load $loads {
+        lassign [pin_centre $load] lx ly
+        list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly
+      }]]
+      set first [expr {[llength $ranked] == 1 ? 0 : [llength $ranked] / 2}]
+      set cx 0.0
+      set cy 0.0
+      foreach entry [lrange $ranked $first end] {
+        lassign $entry distance load lx ly
+        lappend targets $load
+        set cx [expr {$cx + $lx}]
+        set cy [expr {$cy + $ly}]
+      }
+      set x [expr {($dx + $cx / [llength $targets]) / 2.0}]
+      set y [expr {($dy + $cy / [llength $targets]) / 2.0}]
+    }
+    lassign [outside_macros $x $y $boxes] x y
+    set pins {}
+    set worst ""
+    foreach load $targets {
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      lappend pins $pin
+      if {[string match *diode* [[[$load getInst] getMaster] getName]]} continue
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst ne "" && $worst < $repeater_slack} {
+      dict incr repeater_skips slack
+      utl::info FLW 98 [format "%s over the slew or capacitance limit kept: setup slack %.3f ns at slow" $net_name $worst]
+      continue
+    }
+    incr repeaters
+    insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeaternet_$repeaters
+  }
+}
+utl::info FLW 99 "$repeaters repeaters on nets over the slew or capacitance limit at slow; kept: [dict get $repeater_skips clock] clock nets, [dict get $repeater_skips driver] without a single cell driver, [dict get $repeater_skips slack] under [format %.2f $repeater_slack] ns of slack"
+
+# ----------------------------------------------------------------------------
+# Output registers on an earlier clock
+# ----------------------------------------------------------------------------
+# On run P39's ECO database the sign-off found nine scan_out outputs up to
+# 0.124 ns short of their func-mode budget at ss. Each path starts on a
+# pixel-queue pointer or a frame-size register whose clock arrives 0.23 ns
+# after the reference register of the budget (5.71 against 5.48 ns), behind
+# a leaf buffer of 0.40 ns, and runs through four buffers to its pin. A
+# register that launches an output path short of ECO_EARLY_TARGET at slow
+# moves its clock pin from its leaf net to the net that feeds the leaf
+# buffer, if that buffer is a clock buffer (never a clock gate), and stays
+# there only if every path into the register keeps ECO_EARLY_FLOOR of
+# setup slack at slow and its clock stays within ECO_EARLY_SKEW of the
+# clock's mean arrival at slow (the specification allows port registers
+# 0.5 ns). Hold on the paths that leave it is repaired below with the rest.
+# The step is off by default (ECO_EARLY): on probe E16 it took scan_out[5]
+# from -0.124 to -0.014 ns at ss, where this session had read +0.18 ns,
+# and the seven moved clock pins, now on a net that feeds leaf buffers
+# across the labeler, read up to 237 ps of slew at tt against 150 ps.
+set early_moves  [expr {[info exists ::env(ECO_EARLY)] ? $::env(ECO_EARLY) : 0}]
+set early_target [expr {[info exists ::env(ECO_EARLY_TARGET)] ? $::env(ECO_EARLY_TARGET) : 0.1}]
+set early_floor  [expr {[info exists ::env(ECO_EARLY_FLOOR)] ? $::env(ECO_EARLY_FLOOR) : 0.3}]
+set early_skew   [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.4}]
+
+# A port register's clock arrival at slow against its clock's mean, in ns.
+proc port_register_offset {iterm} {
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means slow]} continue
+    dict for {pin corners} $pins {
+      if {[sta::sta_to_db_pin $pin] ne $iterm || ![dict exists $corners slow]} continue
+      return [expr {([dict get $corners slow] - [dict get $means slow]) * 1e9}]
+    }
+  }
+  return ""
+}
+
+proc register_setup_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[lindex [split [get_full_name $pin] /] end] in {CLK RESET_B SET_B}} continue
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set early_moved 0
+set early_kept 0
+set early_ends {}
+if {$early_moves} {
+  set early_ends [find_timing_paths -to [concat {*}[dict values $clocked_outputs]] -path_delay max -corner slow \
+                    -slack_max $early_target -group_path_count 100 -endpoint_path_count 1]
+}
+set early_registers [dict create]
+# Path ends are read by their own methods: the "endpoint" property of one
+# of them crashed this session (a segmentation fault in getProperty).
+foreach end $early_ends {
+  set endpoint [$end pin]
+  set slack [expr {[$end slack] * 1e9}]
+  set start_pin [sta::get_property [lindex [sta::get_property $end points] 0] pin]
+  set start [sta::sta_to_db_pin $start_pin]
+  if {$start eq "NULL"} continue
+  dict set early_registers [[$start getInst] getName] [list $endpoint $slack [$start_pin instance]]
+}
+dict for {name entry} $early_registers {
+  lassign $entry endpoint slack cell
+  set port [get_full_name $endpoint]
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf [$clock_pin getNet]
+  set leaf_buffer "NULL"
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  if {$leaf_buffer eq "NULL" || ![string match *__clkbuf_* [[$leaf_buffer getMaster] getName]]} {
+    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept: no clock buffer drives its clock pin" $name $port $slack]
+    incr early_kept
+    continue
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
+    incr early_kept
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  set after [expr {[[lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] * 1e9}]
+  set inward [register_setup_slack $cell]
+  set offset [port_register_offset $clock_pin]
+  if {$offset ne "" && abs($offset) > $early_skew} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr early_kept
+    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept on %s: %+.3f ns off the mean on %s" \
+                         $name $port $slack [$leaf getName] $offset [$feed getName]]
+    continue
+  }
+  if {$inward ne "" && $inward < $early_floor} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr early_kept
+    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept on %s: %.3f ns of setup into it on %s" \
+                         $name $port $slack [$leaf getName] $inward [$feed getName]]
+    continue
+  }
+  incr early_moved
+  utl::info FLW 101 [format "output register %s (%s) moved from %s to %s: %.3f to %.3f ns at slow (estimated), %s ns of setup into it, clock %s ns off the mean" \
+                       $name $port [$leaf getName] [$feed getName] $slack $after \
+                       [expr {$inward eq "" ? "no" : [format %.3f $inward]}] [expr {$offset eq "" ? "?" : [format %+.3f $offset]}]]
+}
+utl::info FLW 102 "$early_moved output registers on an earlier clock net, $early_kept kept"
+
+# ----------------------------------------------------------------------------
+# Output paths: one repeater fewer
+# ----------------------------------------------------------------------------
+# The scan_out paths of run P39 run about 500 um from the pixel queue's
+# pointers down to the south edge behind four buffers, three of them buf_8
+# about 160 um apart that each drive 33 to 62 fF (0.25 to 0.32 ns a stage
+# at ss): the route stage's wire buffers, placed for a shorter wire than
+# a buf_8 can drive within the slew limit. On each output path under
+# ECO_UNBUFFER_TARGET at slow, one buffer whose input net and output net
+# each carry only the path, between two drivers at most ECO_UNBUFFER_SPAN um
+# apart, comes out and its load joins its input net. This session reads
+# the joined net without its new wire (EST-0027), so the sign-off judges
+# the result.
+set unbuffer_target [expr {[info exists ::env(ECO_UNBUFFER_TARGET)] ? $::env(ECO_UNBUFFER_TARGET) : 0.1}]
+set unbuffer_span   [expr {[info exists ::env(ECO_UNBUFFER_SPAN)] ? $::env(ECO_UNBUFFER_SPAN) : 400.0}]
+set unbuffered 0
+set unbuffer_plans {}
+foreach end [find_timing_paths -to [concat {*}[dict values $clocked_outputs]] -path_delay max -corner slow \
+               -slack_max $unbuffer_target -group_path_count 100 -endpoint_path_count 1] {
+  set names {}
+  foreach point [sta::get_property $end points] {
+    lappend names [get_full_name [sta::get_property $point pin]]
+  }
+  lappend unbuffer_plans [list [get_full_name [$end pin]] [expr {[$end slack] * 1e9}] $names]
+}
+foreach plan $unbuffer_plans {
+  lassign $plan port slack names
+  set best "NULL"
+  set best_span ""
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} continue
+    set inst [$db_pin getInst]
+    if {![string match *__buf_* [[$inst getMaster] getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [$db_pin getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[llength [$in_net getITerms]] != 2 || [llength [$in_net getBTerms]]} continue
+    if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} continue
+    set driver "NULL"
+    foreach iterm [$in_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set load "NULL"
+    foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { set load $iterm } }
+    if {$driver eq "NULL" || $load eq "NULL"} continue
+    lassign [pin_centre $driver] x0 y0
+    lassign [pin_centre $load] x1 y1
+    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    if {$span > $unbuffer_span} continue
+    if {$best_span eq "" || $span < $best_span} {
+      set best $inst
+      set best_span $span
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::info FLW 106 [format "output path to %s (%.3f ns at slow): no buffer to take out" $port $slack]
+    continue
+  }
+  set best_name [$best getName]
+  bypass_buffer $best
+  incr unbuffered
+  utl::info FLW 107 [format "output path to %s (%.3f ns at slow): %s taken out, its driver now spans %.0f um" $port $slack $best_name $best_span]
+}
+utl::info FLW 108 "$unbuffered buffers taken out of output paths under [format %.3f $unbuffer_target] ns at slow"
 
 # ----------------------------------------------------------------------------
 # Output paths: side loads behind a buffer of their own
@@ -625,6 +978,78 @@ if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence $setup_moves
   unset_dont_touch $registers
 }
+# ----------------------------------------------------------------------------
+# Path sizing near the limit
+# ----------------------------------------------------------------------------
+# The sign-off of run P39 found one SRAM select path 0.026 ns short at ss
+# that this session had read as met; its slowest stage was an or4_1 of
+# 1.35 ns. On each path still under ECO_PATH_TARGET at slow, the
+# combinational cell of the largest stage delay (no register, macro or
+# clock-net cell) takes the next stronger cell of its family, for up to
+# ECO_PATH_ROUNDS rounds; a change that leaves the endpoint no better is
+# undone.
+set path_target [expr {[info exists ::env(ECO_PATH_TARGET)] ? $::env(ECO_PATH_TARGET) : 0.1}]
+set path_rounds [expr {[info exists ::env(ECO_PATH_ROUNDS)] ? $::env(ECO_PATH_ROUNDS) : 2}]
+set path_sized 0
+set path_undone 0
+if {[info exists ::env(ECO_SETUP_REPAIR)] && !$::env(ECO_SETUP_REPAIR)} { set path_rounds 0 }
+set register_names [dict create]
+foreach register [all_registers -cells] { dict set register_names [get_full_name $register] 1 }
+for {set round 1} {$round <= $path_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $path_target \
+              -group_path_count 200 -endpoint_path_count 1]
+  set plans {}
+  foreach end $ends {
+    set endpoint [$end pin]
+    set slack [expr {[$end slack] * 1e9}]
+    set best ""
+    set best_delay 0.0
+    set previous ""
+    foreach point [sta::get_property $end points] {
+      set pin [sta::get_property $point pin]
+      set arrival [sta::get_property $point arrival]
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [get_property $pin direction] eq "output" && $previous ne ""} {
+        set delay [expr {$arrival - $previous}]
+        set db_inst [$db_pin getInst]
+        set master [$db_inst getMaster]
+        if {![$master isBlock] && ![dict exists $register_names [$db_inst getName]] && $delay > $best_delay
+            && [$db_pin getNet] ne "NULL" && [[$db_pin getNet] getSigType] ne "CLOCK" && [stronger_cell [$master getName]] ne ""} {
+          set best [$pin instance]
+          set best_delay $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne ""} {
+      lappend plans [list $endpoint $slack $best]
+    }
+  }
+  set sized 0
+  set done [dict create]
+  foreach plan $plans {
+    lassign $plan endpoint before cell
+    set name [get_full_name $cell]
+    if {[dict exists $done $name]} continue
+    dict set done $name 1
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    set target [stronger_cell $master]
+    if {$target eq ""} continue
+    replace_cell $cell $target
+    set after [expr {[[lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] * 1e9}]
+    if {$after <= $before} {
+      replace_cell $cell $master
+      incr path_undone
+      continue
+    }
+    incr sized
+    incr path_sized
+    utl::info FLW 103 [format "path to %s: %s from %s to %s, %.3f to %.3f ns at slow (estimated)" [get_full_name $endpoint] $name $master $target $before $after]
+  }
+  if {!$sized} break
+}
+utl::info FLW 104 "$path_sized cells sized up on paths under [format %.3f $path_target] ns at slow, $path_undone changes undone"
+
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
@@ -960,14 +1385,46 @@ write_db $output.placed.odb
 # what is left.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 40}]
 
+# A marker that the router's iterations leave is a net that it could not
+# move out of a neighbour's way: on probe E16 a signal net stayed shorted
+# to a met1 rail for 20 iterations. Up to ECO_RIPUP_ROUNDS times, the
+# signal nets named by the markers lose their wires and are routed again
+# from their guides.
+set ripup_rounds [expr {[info exists ::env(ECO_RIPUP_ROUNDS)] ? $::env(ECO_RIPUP_ROUNDS) : 2}]
+
+proc drc_markers {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  foreach {whole name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
+  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets]]
+}
+
 proc route_changes {output} {
-  global route_iterations
+  global route_iterations ripup_rounds
   detailed_route -output_drc $output.drc.rpt -verbose 1 -droute_end_iter $route_iterations \
     -drc_report_iter_step 5
-  set report [open $output.drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+  lassign [drc_markers $output.drc.rpt] markers names
   utl::info FLW 62 "detailed route: $markers DRC markers"
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $ripup_rounds && $markers} {incr round} {
+    set ripped 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ripped
+      }
+    }
+    if {!$ripped} break
+    detailed_route -output_drc $output.drc.rpt -verbose 1 -droute_end_iter $route_iterations \
+      -drc_report_iter_step 5
+    lassign [drc_markers $output.drc.rpt] markers names
+    utl::info FLW 105 "rip-up round $round: wires of $ripped nets named by markers removed and routed again, $markers DRC markers"
+  }
   return $markers
 }
 
@@ -981,7 +1438,7 @@ set markers [route_changes $output]
 # On probe E12's database one round took the nets over the rule from 15 to
 # 4 (all four SRAM inputs, which no diode can mend) and its route ended
 # clean in eight minutes.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode -ratio_margin $antenna_margin
   reguide_detours "antenna round $round"
