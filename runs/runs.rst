@@ -121,6 +121,10 @@ E13   E12, split, antenna       7_eco     n/a        n/a        n/a        n/a  
 E14   E13, marks taken off      7_eco     -0.32      n/a        n/a        +0.00     n/a       0        n/a         ``p39_eco_detours.rst``
 P39   clean checkout 122a195    5_1 grt   -0.10 g    n/a        -0.13 g    -0.02 g   210       5        n/a         ``p39_eco_detours.rst``
 P39   P39, ECO at 99c7103       7_eco     -0.12      n/a        n/a        +0.01     210       0        621,132     ``p39_eco_detours.rst``
+E15   P39, repeaters, early     7_eco     n/a        n/a        n/a        n/a       n/a       103      n/a         ``p40_eco_rounds.rst``
+E16   P39, early clock, sizing  7_eco     -0.04      n/a        n/a        -0.01     n/a       0        n/a         ``p40_eco_rounds.rst``
+E17   E16, 14 repeaters         7_eco     -0.03      n/a        n/a        -0.02     n/a       0        n/a         ``p40_eco_rounds.rst``
+P40   P39, ECO at 5177b92       7_eco     -0.57      n/a        n/a        +0.00     210       0        621,408     ``p40_eco_rounds.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -185,6 +189,12 @@ by the same sign-off checks; their WNS is the worst setup slack at ss in
 func, output ports included (``scan_out``), their hold the worst corner's
 (ff: +0.003 ns on E12, +0.0005 ns on E14). E13 stopped in its first
 antenna round (DRT-0352) and wrote no database.
+E15 to E17 are ECO probes on P39's final database at six threads, judged
+as E12 to E14; E15 was stopped in its first antenna round, its DRC column
+the count after the 40 iterations of its first detailed route.
+P40's 7_eco row gives the sign-off's figures of ``make signoff`` on P39's
+checkout brought to commit ``5177b92`` (two ECO rounds): WNS with the
+output ports (+0.0003 ns without them), hold at ff (+0.0006 ns).
 P39's grt row gives the route stage's own estimate at slow, as P37's (the
 database is the same, bit for bit); its 7_eco row gives the sign-off's
 figures of ``make signoff`` in that checkout brought to commit ``99c7103``,

@@ -732,9 +732,11 @@ and clusters are needed. Until the route did not overflow, this repair was
 left to the ECO stage, since on an overflowing route it took 25 minutes for
 42,000 nets.
 
-The ECO stage works on the routed database with the sign-off's extracted
-parasitics at ss, ff and tt. Its steps are listed in the following table, in
-the order in which they run.
+The ECO stage works on the routed database with its own extraction at ss,
+ff and tt. It runs its round twice: the first on the route's database, the
+second on the first's result and its extraction, in which the first
+round's new and rerouted nets carry their wires. The steps of a round are
+listed in the following table, in the order in which they run.
 
 ==========================  ==============================================  =======
 Step                        Action                                          Default
@@ -755,12 +757,31 @@ Slew sizing                 the driver of a net over the slew limit at ss   on
                             takes the next stronger cell of its family,
                             unless it is a flip-flop or has less than
                             1.0 ns of setup slack
+Repeaters                   a net over 0.7 ns of slew or over its           0.7 ns
+                            capacitance limit at ss, outside the clock
+                            tree and with 0.2 ns of setup slack on the
+                            loads that move, gets a ``buf_8``: in the
+                            middle of a two-pin net, ahead of the far half
+                            of the loads, or at a macro's output pin
+Output registers earlier    a register that launches an output path with    off
+                            less than 0.1 ns of setup slack at ss moves its
+                            clock pin from its leaf net to the net that
+                            feeds the leaf buffer
+Output repeaters            on an output path with less than 0.1 ns of      on
+                            setup slack at ss, one buffer whose input and
+                            output nets carry only the path, between
+                            drivers at most 400 um apart, comes out
 Output paths                on an output path with less than 0.2 ns of      off
                             setup slack at ss, the loads off the path on
                             each of its nets go behind a ``buf_4`` at the
                             driver, if each has 0.5 ns of setup slack
 Setup                       sizing and pin swaps on the endpoints that      on
                             miss, flip-flops untouched
+Path sizing                 on each path under 0.1 ns at ss, the            on
+                            combinational cell of the largest stage delay
+                            takes the next stronger cell of its family,
+                            undone if the endpoint gains nothing; two
+                            rounds
 Hold                        buffers, 0.05 ns margin                         on
 Hold from ports             a ``buf_1`` beside each load on a path from an  on
                             input port with less than 0.05 ns of hold, if
@@ -773,7 +794,10 @@ Detoured guides             a signal net whose guides span more than three  on
                             guide marked congested is written again
                             unmarked; at most 40 detailed-routing
                             iterations
-Antennas again              up to two rounds of diodes, the same guide      2
+Rip-up                      after each detailed route that leaves           2
+                            markers, the signal nets that they name lose
+                            their wires and are routed again
+Antennas again              up to three rounds of diodes, the same guide    3
                             check, and routing
 ==========================  ==============================================  =======
 
@@ -816,6 +840,26 @@ E14, but the reroute of each pointer's output net to its new buffer gave
 it more wire than before, and the worst ``scan_out`` path fell from -0.13
 to -0.32 ns, so the step is off. The records of these probes are in the
 run table (runs E8 to E14).
+
+The remaining ``scan_out`` gap of run P39 (0.124 ns) lay in the launch
+clock, 0.23 ns after the budget's reference register, and in three
+``buf_8`` repeaters about 160 um apart on a 500 um path. Moving the
+registers' clock pins one level up the tree (probe E16) gave back
+0.11 ns, but the moved pins read up to 237 ps of slew at tt against
+150 ps, so that step is off and one repeater of each short output path
+comes out instead. The misses that E16 left (0.014 to 0.036 ns of setup at
+ss on five endpoints and 0.014 ns of hold at ff on one chain head) lay
+within the error of the session's estimate on the nets that it had
+changed, which the first round cannot see; the second round reads them
+extracted. Repeaters on every net over the slew limit (127 on probe E15)
+left 103 markers in the read band after 40 routing iterations, so only
+nets over 0.7 ns take one. On run P40 the two rounds met setup at ss on
+every internal endpoint and hold at every corner, but the output-repeater
+step left four outputs short (up to 0.569 ns): it joined a net behind an
+``o22ai_4``, which it should have refused, and on ``scan_out[5]`` the
+joined net took seven antenna diodes while the hold repair sized its
+drivers down for the outputs' hold at ff. The records are in
+``runs/p40_eco_rounds.rst``.
 
 
 12. Open Points
