@@ -238,8 +238,10 @@ buffer the second round took out again to keep its setup at ss above
 
 The sign-off ended ``SIGNOFF FAIL`` on one item: nothing failed any more
 under the pending row of ``antenna``, which was then removed. A second
-sign-off run on the same database with the pending list of this commit
-(own ``--out``, ``--record``) gave the verdict given in the README.
+sign-off run on the same database with the pending list of commit
+``e9463d9`` (own ``--out``, ``--record``, the same figures) ended::
+
+    SIGNOFF OPEN dde (not signed off): 25 passed; open: slack, electrical, goals
 
 Slew at ss fell from 653 to 582 pins (worst ``eco_repeater_141611/A``,
 1.33 ns, a repeater of the second round whose input net still carries a

@@ -884,6 +884,10 @@ The following points are open.
   nets ends clean (run P36), but the ECO's electrical repair and clock-pin
   split do not fit into it (section 11). Giving the labeler's pass-one core the
   court instead (runs P30 and D3) overflowed by 26,541 or more.
+- After the ECO stage of run P40, four output ports miss their budget at
+  ss (up to 0.569 ns, section 11), and 582 pins are over the 0.5 ns slew
+  limit at ss, among them the clock tree's upper nets behind ``clkbuf_8``,
+  which only a tree with more, shorter upper nets mends.
 - The locked outline of 3,642,000 um2 overflows by 52,690 to 63,428 in the
   three arrangements of section 3.4 (runs P27 to P29), and the flow keeps
   the outline declared at RTL freeze.

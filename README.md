@@ -27,8 +27,8 @@ build folder, brought to commit `5177b92`, whose changes since touch only
 the ECO stage and documents, for `make signoff` with `--record`. Its
 sign-off failed only on the antenna row of `signoff/pending`, under which
 nothing failed any more; with the row removed, a second sign-off run on
-the same database gave `SIGNOFF OPEN` with slack, electrical and goals
-open under their rows. Two own checks fail (the clock report at ss and
+the same database gave `SIGNOFF OPEN` with 25 checks passed and slack,
+electrical and goals open under their rows. Two own checks fail (the clock report at ss and
 `make worst-case`). The ECO stage now runs its round twice, the second on
 the first's extraction, puts repeaters on the nets over 0.7 ns of slew,
 sizes the slowest cell of paths near the limit and takes one repeater out
@@ -44,8 +44,8 @@ ss, the own clock report (skew 0.791 ns and insertion up to 6.01 ns at
 ss), the locked outline and the labeler's adversarial frames (`make
 worst-case`), for which no bounded change below about 150,000 um2 is
 known ("Swingle-DDE Labeler", section 10.4). The figures below come from
-run P40 at commit `5177b92`; the CI dry run of commit `1c0f712` passed in
-625 s with an empty HOME.
+run P40 at commit `5177b92`; the CI dry run of commit `e9463d9` passed in
+703 s with an empty HOME.
 
 ## Targets and results
 
@@ -88,7 +88,7 @@ the kit's typical-only view and is an estimate.
 | Slew and capacitance | Liberty's and the constraints' limits | 582 pins over 0.5 ns at ss, 12 at tt, 7 at ff (653, 27 and 5 on P39); none over capacitance (5 on P39) | `signoff` electrical, run P40 at `5177b92` |
 | Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139.1 ps, port registers within 0.265 ns of the mean at ss (0.493 ns on P39) | `signoff` clocks, run P40 at `5177b92` |
 | Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P40 at `5177b92` |
-| CI time | aim of 20 minutes | about 10 minutes (625 s) | CI dry run of commit `1c0f712` |
+| CI time | aim of 20 minutes | about 12 minutes (703 s) | CI dry run of commit `e9463d9` |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | all 227 items pass; model port slacks within 3.8 ps at ss and 1.6 ps at ff | `scripts/check_handoff.py`, `make handoff handoff-check` on P40's ECO database |
 
 ## What is closed and what is open
