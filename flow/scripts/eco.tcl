@@ -704,26 +704,43 @@ utl::info FLW 99 "$repeaters repeaters on nets over the slew or capacitance limi
 # ----------------------------------------------------------------------------
 # Output registers on an earlier clock
 # ----------------------------------------------------------------------------
-# On run P39's ECO database the sign-off found nine scan_out outputs up to
-# 0.124 ns short of their func-mode budget at ss. Each path starts on a
-# pixel-queue pointer or a frame-size register whose clock arrives 0.23 ns
-# after the reference register of the budget (5.71 against 5.48 ns), behind
-# a leaf buffer of 0.40 ns, and runs through four buffers to its pin. A
-# register that launches an output path short of ECO_EARLY_TARGET at slow
-# moves its clock pin from its leaf net to the net that feeds the leaf
-# buffer, if that buffer is a clock buffer (never a clock gate), and stays
-# there only if every path into the register keeps ECO_EARLY_FLOOR of
-# setup slack at slow and its clock stays within ECO_EARLY_SKEW of the
-# clock's mean arrival at slow (the specification allows port registers
-# 0.5 ns). Hold on the paths that leave it is repaired below with the rest.
-# The step is off by default (ECO_EARLY): on probe E16 it took scan_out[5]
-# from -0.124 to -0.014 ns at ss, where this session had read +0.18 ns,
-# and the seven moved clock pins, now on a net that feeds leaf buffers
-# across the labeler, read up to 237 ps of slew at tt against 150 ps.
-set early_moves  [expr {[info exists ::env(ECO_EARLY)] ? $::env(ECO_EARLY) : 0}]
+# On run P40's ECO database the sign-off found scan_out[5] 0.214 ns short
+# of its func-mode budget at ss. The seven pixel-domain scan_out paths start
+# on pixel-queue pointers and frame-size registers at about y = 470 um,
+# within 45 um of each other, whose clock arrives 0.23 ns after the clock's
+# mean at ss (5.72 against 5.22 ns) through clkbuf_3_1_0 (4.57 ns), a
+# balance clkbuf_2 (4.89 ns), clkbuf_5_4_0 (5.32 ns) and a leaf buffer
+# (5.72 ns); from the clock edge the func budget leaves them 2.5 ns to the
+# pin, and 500 um of wire behind three buffers takes about 1.1 ns of it. The
+# same session read 1.7 ns of hold at ss on every path that leaves these
+# registers and 4.6 ns of setup into them. Probe E16 moved such clock pins
+# onto the net that feeds their leaf buffer: the paths gained about 0.11 ns
+# at ss, but the pins, now on a long upper net, read 237 ps of slew at tt
+# against 150 ps.
+#
+# Here a register that launches an output path short of ECO_EARLY_TARGET at
+# slow gets its clock from a clock buffer of its own (ECO_EARLY_BUFFER)
+# placed at the register and fed from a net up to ECO_EARLY_LEVELS clock
+# buffers above its leaf. Only clock buffers are passed (never a clock
+# gate), and the feeding net must be driven by a clock buffer of drive 4 or
+# more, since a long new branch behind a clkbuf_2 would slow its other
+# loads. The highest level is tried first, and the move stays only if the
+# output path gains ECO_EARLY_GAIN at slow in this session's estimate, every
+# path into the register keeps ECO_EARLY_FLOOR of setup slack at slow, and
+# the register's clock stays within ECO_EARLY_SKEW of the clock's mean
+# arrival at slow (the specification allows port registers 0.5 ns with
+# macros). Registers within ECO_EARLY_SHARE um of a buffer already placed on
+# the same feeding net share it. The register's clock pin then sits on a
+# short net of a few loads, so its slew is that of a lightly loaded clock
+# buffer. Hold on the paths that leave it is repaired below with the rest.
+set early_moves  [expr {[info exists ::env(ECO_EARLY)] ? $::env(ECO_EARLY) : 1}]
 set early_target [expr {[info exists ::env(ECO_EARLY_TARGET)] ? $::env(ECO_EARLY_TARGET) : 0.1}]
-set early_floor  [expr {[info exists ::env(ECO_EARLY_FLOOR)] ? $::env(ECO_EARLY_FLOOR) : 0.3}]
+set early_floor  [expr {[info exists ::env(ECO_EARLY_FLOOR)] ? $::env(ECO_EARLY_FLOOR) : 1.0}]
 set early_skew   [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.4}]
+set early_levels [expr {[info exists ::env(ECO_EARLY_LEVELS)] ? $::env(ECO_EARLY_LEVELS) : 3}]
+set early_gain   [expr {[info exists ::env(ECO_EARLY_GAIN)] ? $::env(ECO_EARLY_GAIN) : 0.05}]
+set early_share  [expr {[info exists ::env(ECO_EARLY_SHARE)] ? $::env(ECO_EARLY_SHARE) : 60.0}]
+set early_buffer [expr {[info exists ::env(ECO_EARLY_BUFFER)] ? $::env(ECO_EARLY_BUFFER) : "sky130_fd_sc_hd__clkbuf_4"}]
 
 # A port register's clock arrival at slow against its clock's mean, in ns.
 proc port_register_offset {iterm} {
@@ -748,8 +765,30 @@ proc register_setup_slack {cell} {
   return $worst
 }
 
+# The nets above a register's clock pin, nearest first, passing clock
+# buffers only: each entry is the net and the cell that drives it.
+proc clock_nets_above {clock_pin levels} {
+  set found {}
+  set net [$clock_pin getNet]
+  for {set level 0} {$level <= $levels} {incr level} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![string match *__clkbuf_* [[$cell getMaster] getName]]} break
+    if {$level > 0} { lappend found [list $net $cell] }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $found
+}
+
+proc early_slack {endpoint} {
+  return [expr {[[lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] * 1e9}]
+}
+
 set early_moved 0
 set early_kept 0
+set early_count 0
 set early_ends {}
 if {$early_moves} {
   set early_ends [find_timing_paths -to [concat {*}[dict values $clocked_outputs]] -path_delay max -corner slow \
@@ -764,8 +803,13 @@ foreach end $early_ends {
   set start_pin [sta::get_property [lindex [sta::get_property $end points] 0] pin]
   set start [sta::sta_to_db_pin $start_pin]
   if {$start eq "NULL"} continue
-  dict set early_registers [[$start getInst] getName] [list $endpoint $slack [$start_pin instance]]
+  set name [[$start getInst] getName]
+  if {[dict exists $early_registers $name]} continue
+  dict set early_registers $name [list $endpoint $slack [$start_pin instance]]
 }
+# Buffers placed by this step: feeding net name -> list of {buffer net x y}.
+set early_placed [dict create]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {name entry} $early_registers {
   lassign $entry endpoint slack cell
   set port [get_full_name $endpoint]
@@ -773,47 +817,95 @@ dict for {name entry} $early_registers {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
   set leaf [$clock_pin getNet]
-  set leaf_buffer "NULL"
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-  }
-  if {$leaf_buffer eq "NULL" || ![string match *__clkbuf_* [[$leaf_buffer getMaster] getName]]} {
-    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept: no clock buffer drives its clock pin" $name $port $slack]
+  if {[string match eco_early_clknet_* [$leaf getName]]} {
+    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept: already on an early clock buffer" $name $port $slack]
     incr early_kept
     continue
   }
-  set feed [[$leaf_buffer findITerm A] getNet]
-  if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
-    incr early_kept
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $feed
-  set after [expr {[[lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] * 1e9}]
-  set inward [register_setup_slack $cell]
-  set offset [port_register_offset $clock_pin]
-  if {$offset ne "" && abs($offset) > $early_skew} {
+  lassign [pin_centre $clock_pin] rx ry
+  set above [clock_nets_above $clock_pin $early_levels]
+  set reason "no clock buffer of drive 4 or more above its leaf"
+  set done 0
+  foreach level [lsort -integer -decreasing [lsearch -all $above *]] {
+    lassign [lindex $above $level] feed feed_driver
+    if {![regexp {__clkbuf_([0-9]+)$} [[$feed_driver getMaster] getName] -> drive] || $drive < 4} {
+      utl::info FLW 109 [format "output register %s (%s): clock from %s refused, driven by %s" $name $port [$feed getName] [[$feed_driver getMaster] getName]]
+      continue
+    }
+    # Share a buffer of this step on the same feeding net when one is near.
+    set shared ""
+    if {[dict exists $early_placed [$feed getName]]} {
+      foreach placed [dict get $early_placed [$feed getName]] {
+        lassign $placed buffer_name net_name bx by
+        if {(abs($bx - $rx) + abs($by - $ry)) / double($dbu) <= $early_share} {
+          set shared $net_name
+          break
+        }
+      }
+    }
     $clock_pin disconnect
-    $clock_pin connect $leaf
-    incr early_kept
-    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept on %s: %+.3f ns off the mean on %s" \
-                         $name $port $slack [$leaf getName] $offset [$feed getName]]
-    continue
+    if {$shared ne ""} {
+      $clock_pin connect [$block findNet $shared]
+      set buffer_name ""
+    } else {
+      incr early_count
+      set buffer_name eco_early_clkbuf_$early_count
+      $clock_pin connect $feed
+      set sta_pin [sta::find_pin "$name/CLK"]
+      # With a single load pin the resizer names the buffer and its net
+      # itself (RSZ-0069), so both are found from the pin and renamed.
+      insert_buffer -buffer_cell $early_buffer -net [get_nets -of_objects $sta_pin] \
+        -load_pins [list $sta_pin] -location [list [expr {$rx / $dbu}] [expr {$ry / $dbu}]] \
+        -buffer_name $buffer_name -net_name eco_early_clknet_$early_count
+      set own [$clock_pin getNet]
+      set buffer [[$own getFirstOutput] getInst]
+      if {[$buffer getName] ne $buffer_name} { $buffer rename $buffer_name }
+      if {[$own getName] ne "eco_early_clknet_$early_count"} { $own rename eco_early_clknet_$early_count }
+      $own setSigType CLOCK
+    }
+    set after [early_slack $endpoint]
+    set inward [register_setup_slack $cell]
+    set offset [port_register_offset $clock_pin]
+    set verdict ""
+    if {$offset ne "" && abs($offset) > $early_skew} {
+      set verdict [format "%+.3f ns off the mean" $offset]
+    } elseif {$inward ne "" && $inward < $early_floor} {
+      set verdict [format "%.3f ns of setup into it" $inward]
+    } elseif {$after < $slack + $early_gain} {
+      set verdict [format "%.3f ns at slow" $after]
+    }
+    if {$verdict ne ""} {
+      # Back onto the leaf; a buffer of its own goes again.
+      set own [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      if {$buffer_name ne ""} {
+        set buffer [$block findInst $buffer_name]
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own
+        incr early_count -1
+      }
+      set reason [format "from %s: %s" [$feed getName] $verdict]
+      utl::info FLW 109 [format "output register %s (%s): clock from %s refused, %s" $name $port [$feed getName] $verdict]
+      continue
+    }
+    if {$buffer_name ne ""} {
+      dict lappend early_placed [$feed getName] [list $buffer_name eco_early_clknet_$early_count $rx $ry]
+    }
+    incr early_moved
+    set done 1
+    utl::info FLW 101 [format "output register %s (%s) moved from %s to %s fed from %s: %.3f to %.3f ns at slow (estimated), %s ns of setup into it, clock %s ns off the mean" \
+                         $name $port [$leaf getName] [[$clock_pin getNet] getName] [$feed getName] $slack $after \
+                         [expr {$inward eq "" ? "no" : [format %.3f $inward]}] [expr {$offset eq "" ? "?" : [format %+.3f $offset]}]]
+    break
   }
-  if {$inward ne "" && $inward < $early_floor} {
-    $clock_pin disconnect
-    $clock_pin connect $leaf
+  if {!$done} {
     incr early_kept
-    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept on %s: %.3f ns of setup into it on %s" \
-                         $name $port $slack [$leaf getName] $inward [$feed getName]]
-    continue
+    utl::info FLW 100 [format "output register %s (%s, %.3f ns at slow) kept on %s: %s" $name $port $slack [$leaf getName] $reason]
   }
-  incr early_moved
-  utl::info FLW 101 [format "output register %s (%s) moved from %s to %s: %.3f to %.3f ns at slow (estimated), %s ns of setup into it, clock %s ns off the mean" \
-                       $name $port [$leaf getName] [$feed getName] $slack $after \
-                       [expr {$inward eq "" ? "no" : [format %.3f $inward]}] [expr {$offset eq "" ? "?" : [format %+.3f $offset]}]]
 }
-utl::info FLW 102 "$early_moved output registers on an earlier clock net, $early_kept kept"
+utl::info FLW 102 "$early_moved output registers on an earlier clock, $early_count clock buffers, $early_kept kept"
 
 # ----------------------------------------------------------------------------
 # Output paths: one repeater fewer
@@ -825,15 +917,24 @@ utl::info FLW 102 "$early_moved output registers on an earlier clock net, $early
 # a buf_8 can drive within the slew limit. On each output path under
 # ECO_UNBUFFER_TARGET at slow, one buffer whose input net and output net
 # each carry only the path, between two drivers at most ECO_UNBUFFER_SPAN um
-# apart, comes out and its load joins its input net. This session reads
-# the joined net without its new wire (EST-0027), so the sign-off judges
-# the result.
+# apart, comes out and its load joins its input net, if the input net's
+# driver is itself a buffer. This session reads the joined net without its
+# new wire (EST-0027), so the sign-off judges the result.
+# The step is off by default (ECO_UNBUFFER): on run P40 it joined an
+# o22ai_4 to a net that was routed with 92 fF (m_axis_rec_tdata[62],
+# -0.569 ns at ss), and on scan_out[5] the joined 340 um net took seven
+# antenna diodes (-0.214 ns against -0.124 ns on P39).
+set unbuffer_on     [expr {[info exists ::env(ECO_UNBUFFER)] ? $::env(ECO_UNBUFFER) : 0}]
 set unbuffer_target [expr {[info exists ::env(ECO_UNBUFFER_TARGET)] ? $::env(ECO_UNBUFFER_TARGET) : 0.1}]
 set unbuffer_span   [expr {[info exists ::env(ECO_UNBUFFER_SPAN)] ? $::env(ECO_UNBUFFER_SPAN) : 400.0}]
 set unbuffered 0
 set unbuffer_plans {}
-foreach end [find_timing_paths -to [concat {*}[dict values $clocked_outputs]] -path_delay max -corner slow \
-               -slack_max $unbuffer_target -group_path_count 100 -endpoint_path_count 1] {
+set unbuffer_ends {}
+if {$unbuffer_on} {
+  set unbuffer_ends [find_timing_paths -to [concat {*}[dict values $clocked_outputs]] -path_delay max -corner slow \
+                       -slack_max $unbuffer_target -group_path_count 100 -endpoint_path_count 1]
+}
+foreach end $unbuffer_ends {
   set names {}
   foreach point [sta::get_property $end points] {
     lappend names [get_full_name [sta::get_property $point pin]]
@@ -861,6 +962,7 @@ foreach plan $unbuffer_plans {
     set load "NULL"
     foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { set load $iterm } }
     if {$driver eq "NULL" || $load eq "NULL"} continue
+    if {![string match *__buf_* [[[$driver getInst] getMaster] getName]]} continue
     lassign [pin_centre $driver] x0 y0
     lassign [pin_centre $load] x1 y1
     set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
