@@ -721,32 +721,42 @@ utl::info FLW 99 "$repeaters repeaters on nets over the slew or capacitance limi
 # Here a register that launches an output path short of ECO_EARLY_TARGET at
 # slow gets its clock from a clock buffer of its own (ECO_EARLY_BUFFER)
 # placed at the register and fed from a net up to ECO_EARLY_LEVELS clock
-# buffers above its leaf; where one buffer would bring the clock more than
-# ECO_EARLY_SKEW before the mean, a second one (ECO_EARLY_CHAIN) follows it
-# in series at the register. On P39's final database this session's
-# estimate put the scan_out registers behind clkbuf_3_1_0 (4.57 ns at ss)
-# and two buffers 0.402 ns before the mean, with +0.54 to +0.66 ns on their
-# paths, where one buffer on the net above the leaf gave -0.052 to +0.029 ns. Only clock buffers are passed (never a clock
+# buffers above its leaf. Only clock buffers are passed (never a clock
 # gate), and the feeding net must be driven by a clock buffer of drive 4 or
 # more, since a long new branch behind a clkbuf_2 would slow its other
-# loads. The highest level is tried first, and the move stays only if the
-# output path gains ECO_EARLY_GAIN at slow in this session's estimate, every
-# path into the register keeps ECO_EARLY_FLOOR of setup slack at slow, and
-# the register's clock stays within ECO_EARLY_SKEW of the clock's mean
-# arrival at slow (the specification allows port registers 0.5 ns with
-# macros). Registers within ECO_EARLY_SHARE um of a buffer already placed on
-# the same feeding net share it. The register's clock pin then sits on a
-# short net of a few loads, so its slew is that of a lightly loaded clock
-# buffer. Hold on the paths that leave it is repaired below with the rest.
+# loads. Registers within ECO_EARLY_SHARE um of a buffer already placed on
+# the same feeding net share it.
+#
+# This session reads the new branch without wire (EST-0027), and on run
+# P42 it read the scan_out registers 0.38 ns before the mean where the
+# extraction of the round put them 0.26 ns after it: the feeding
+# clkbuf_3_1_0 went from 118 to 164 fF (0.567 to 0.643 ns at ss), the new
+# clkbuf_4 took 0.391 ns behind its 0.436 ns input slew, and the clkbuf_2
+# behind it drove the seven registers' 43 fF in 0.414 ns at 0.363 ns of
+# slew, so that the registers gained only 0.25 ns and their clock-to-output
+# grew with the slew. The branch is therefore two buffers at the register:
+# a light ECO_EARLY_FIRST on the feeding net, whose long branch then ends on
+# one small input, and an ECO_EARLY_BUFFER behind it that drives the
+# registers. The level is chosen from the feeding net's own arrival at slow
+# (the mean of its early and late arrival, as the clock's mean is taken),
+# which the extraction gives, plus ECO_EARLY_STAGE for the branch and its two
+# buffers: the highest level whose register would then lie within
+# ECO_EARLY_SKEW of the clock's mean at slow (the specification allows port
+# registers 0.5 ns with macros) and gain at least ECO_EARLY_GAIN on its
+# present clock. The move stays only if every path into the register keeps
+# ECO_EARLY_FLOOR of setup slack at slow. Hold on the paths that leave it is
+# repaired below with the rest, and the second round reads the branch
+# extracted.
 set early_moves  [expr {[info exists ::env(ECO_EARLY)] ? $::env(ECO_EARLY) : 1}]
 set early_target [expr {[info exists ::env(ECO_EARLY_TARGET)] ? $::env(ECO_EARLY_TARGET) : 0.1}]
 set early_floor  [expr {[info exists ::env(ECO_EARLY_FLOOR)] ? $::env(ECO_EARLY_FLOOR) : 1.0}]
-set early_skew   [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.45}]
+set early_skew   [expr {[info exists ::env(ECO_EARLY_SKEW)] ? $::env(ECO_EARLY_SKEW) : 0.4}]
 set early_levels [expr {[info exists ::env(ECO_EARLY_LEVELS)] ? $::env(ECO_EARLY_LEVELS) : 3}]
-set early_gain   [expr {[info exists ::env(ECO_EARLY_GAIN)] ? $::env(ECO_EARLY_GAIN) : 0.05}]
+set early_gain   [expr {[info exists ::env(ECO_EARLY_GAIN)] ? $::env(ECO_EARLY_GAIN) : 0.15}]
+set early_stage  [expr {[info exists ::env(ECO_EARLY_STAGE)] ? $::env(ECO_EARLY_STAGE) : 0.55}]
 set early_share  [expr {[info exists ::env(ECO_EARLY_SHARE)] ? $::env(ECO_EARLY_SHARE) : 60.0}]
-set early_buffer [expr {[info exists ::env(ECO_EARLY_BUFFER)] ? $::env(ECO_EARLY_BUFFER) : "sky130_fd_sc_hd__clkbuf_4"}]
-set early_chain_buffer [expr {[info exists ::env(ECO_EARLY_CHAIN)] ? $::env(ECO_EARLY_CHAIN) : "sky130_fd_sc_hd__clkbuf_2"}]
+set early_first  [expr {[info exists ::env(ECO_EARLY_FIRST)] ? $::env(ECO_EARLY_FIRST) : "sky130_fd_sc_hd__clkbuf_2"}]
+set early_buffer [expr {[info exists ::env(ECO_EARLY_BUFFER)] ? $::env(ECO_EARLY_BUFFER) : "sky130_fd_sc_hd__clkbuf_8"}]
 
 # A port register's clock arrival at slow against its clock's mean, in ns.
 proc port_register_offset {iterm} {
@@ -757,6 +767,21 @@ proc port_register_offset {iterm} {
       if {[sta::sta_to_db_pin $pin] ne $iterm || ![dict exists $corners slow]} continue
       return [expr {([dict get $corners slow] - [dict get $means slow]) * 1e9}]
     }
+  }
+  return ""
+}
+
+# A clock net's arrival at its driver's output at slow against the mean of
+# the clock that reaches it, in ns.
+proc clock_net_offset {net} {
+  set driver [$net getFirstOutput]
+  set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} { return "" }
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $arrivals $name slow] || ![dict exists $means slow]} continue
+    return [expr {([dict get $arrivals $name slow] - [dict get $means slow]) * 1e9}]
   }
   return ""
 }
@@ -790,6 +815,18 @@ proc clock_nets_above {clock_pin levels} {
 
 proc early_slack {endpoint} {
   return [expr {[[lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] slack] * 1e9}]
+}
+
+# Buffers of this step keep their names through both rounds: the next index
+# follows the highest one in the database.
+proc next_early_index {} {
+  set highest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^eco_early_clkbuf_([0-9]+)$} [$inst getName] -> index] && $index > $highest} {
+      set highest $index
+    }
+  }
+  return [expr {$highest + 1}]
 }
 
 set early_moved 0
@@ -828,6 +865,8 @@ dict for {name entry} $early_registers {
     incr early_kept
     continue
   }
+  set present [port_register_offset $clock_pin]
+  if {$present eq ""} continue
   lassign [pin_centre $clock_pin] rx ry
   set above [clock_nets_above $clock_pin $early_levels]
   set reason "no clock buffer of drive 4 or more above its leaf"
@@ -836,6 +875,15 @@ dict for {name entry} $early_registers {
     lassign [lindex $above $level] feed feed_driver
     if {![regexp {__clkbuf_([0-9]+)$} [[$feed_driver getMaster] getName] -> drive] || $drive < 4} {
       utl::info FLW 109 [format "output register %s (%s): clock from %s refused, driven by %s" $name $port [$feed getName] [[$feed_driver getMaster] getName]]
+      continue
+    }
+    set feed_offset [clock_net_offset $feed]
+    if {$feed_offset eq ""} continue
+    set predicted [expr {$feed_offset + $early_stage}]
+    if {abs($predicted) > $early_skew || $predicted > $present - $early_gain} {
+      set reason [format "from %s: %+.3f ns off the mean predicted, %+.3f ns now" [$feed getName] $predicted $present]
+      utl::info FLW 109 [format "output register %s (%s): clock from %s refused, %+.3f ns off the mean predicted, %+.3f ns now" \
+                           $name $port [$feed getName] $predicted $present]
       continue
     }
     # Share a buffer of this step on the same feeding net when one is near.
@@ -854,77 +902,61 @@ dict for {name entry} $early_registers {
       $clock_pin connect [$block findNet $shared]
       set buffer_name ""
     } else {
-      incr early_count
-      set buffer_name eco_early_clkbuf_$early_count
+      set index [next_early_index]
+      set buffer_name eco_early_clkbuf_$index
+      set net_name eco_early_clknet_$index
       $clock_pin connect $feed
       set sta_pin [sta::find_pin "$name/CLK"]
       # With a single load pin the resizer names the buffer and its net
-      # itself (RSZ-0069), so both are found from the pin and renamed.
-      insert_buffer -buffer_cell $early_buffer -net [get_nets -of_objects $sta_pin] \
-        -load_pins [list $sta_pin] -location [list [expr {$rx / $dbu}] [expr {$ry / $dbu}]] \
-        -buffer_name $buffer_name -net_name eco_early_clknet_$early_count
-      set own [$clock_pin getNet]
-      set buffer [[$own getFirstOutput] getInst]
-      if {[$buffer getName] ne $buffer_name} { $buffer rename $buffer_name }
-      if {[$own getName] ne "eco_early_clknet_$early_count"} { $own rename eco_early_clknet_$early_count }
-      $own setSigType CLOCK
+      # itself (RSZ-0069), so both are found from the pin and renamed. The
+      # first buffer goes in on the feeding net, the second between it and
+      # the register.
+      foreach cell_name [list $early_first $early_buffer] \
+              inst_name [list eco_early_clkpre_$index $buffer_name] \
+              wire_name [list eco_early_clkprenet_$index $net_name] {
+        insert_buffer -buffer_cell $cell_name -net [get_nets -of_objects $sta_pin] \
+          -load_pins [list $sta_pin] -location [list [expr {$rx / $dbu}] [expr {$ry / $dbu}]] \
+          -buffer_name $inst_name -net_name $wire_name
+        set own [$clock_pin getNet]
+        set buffer [[$own getFirstOutput] getInst]
+        if {[$buffer getName] ne $inst_name && ![$buffer rename $inst_name]} {
+          utl::error FLW 112 "the early clock buffer [$buffer getName] cannot take the name $inst_name"
+        }
+        if {[$own getName] ne $wire_name && ![$own rename $wire_name]} {
+          utl::error FLW 112 "the early clock net [$own getName] cannot take the name $wire_name"
+        }
+        $own setSigType CLOCK
+      }
+      incr early_count
     }
-    set after [early_slack $endpoint]
     set inward [register_setup_slack $cell]
-    set offset [port_register_offset $clock_pin]
-    # Too early behind one buffer: a second one in series, at the register.
-    if {$buffer_name ne "" && $offset ne "" && $offset < -$early_skew && $early_chain_buffer ne ""} {
-      set first_net [$clock_pin getNet]
-      insert_buffer -buffer_cell $early_chain_buffer -net [get_nets -of_objects $sta_pin] \
-        -load_pins [list $sta_pin] -location [list [expr {$rx / $dbu}] [expr {$ry / $dbu}]] \
-        -buffer_name ${buffer_name}_b -net_name eco_early_clknet_${early_count}_b
-      set own [$clock_pin getNet]
-      set second [[$own getFirstOutput] getInst]
-      if {[$second getName] ne "${buffer_name}_b"} { $second rename ${buffer_name}_b }
-      # The chain's last net takes the step's net name, the first one a suffix.
-      $first_net rename eco_early_clknet_${early_count}_a
-      $own rename eco_early_clknet_$early_count
-      $own setSigType CLOCK
-      set after [early_slack $endpoint]
-      set inward [register_setup_slack $cell]
-      set offset [port_register_offset $clock_pin]
-      utl::info FLW 109 [format "output register %s (%s): clock from %s through two buffers, %.3f ns at slow, %+.3f ns off the mean" $name $port [$feed getName] $after $offset]
-    }
-    set verdict ""
-    if {$offset ne "" && abs($offset) > $early_skew} {
-      set verdict [format "%+.3f ns off the mean" $offset]
-    } elseif {$inward ne "" && $inward < $early_floor} {
-      set verdict [format "%.3f ns of setup into it" $inward]
-    } elseif {$after < $slack + $early_gain} {
-      set verdict [format "%.3f ns at slow" $after]
-    }
-    if {$verdict ne ""} {
+    if {$inward ne "" && $inward < $early_floor} {
       # Back onto the leaf; a buffer of its own goes again.
+      set own [$clock_pin getNet]
       $clock_pin disconnect
       $clock_pin connect $leaf
       if {$buffer_name ne ""} {
-        foreach suffix {_b ""} net_suffix {"" _a} {
-          set buffer [$block findInst $buffer_name$suffix]
-          if {$buffer eq "NULL"} continue
+        foreach inst_name [list $buffer_name eco_early_clkpre_$index] {
+          set buffer [$block findInst $inst_name]
           set out [[$buffer findITerm X] getNet]
           [$buffer findITerm A] disconnect
           odb::dbInst_destroy $buffer
-          if {$out ne "NULL"} { odb::dbNet_destroy $out }
+          odb::dbNet_destroy $out
         }
         incr early_count -1
       }
-      set reason [format "from %s: %s" [$feed getName] $verdict]
-      utl::info FLW 109 [format "output register %s (%s): clock from %s refused, %s" $name $port [$feed getName] $verdict]
+      set reason [format "from %s: %.3f ns of setup into it" [$feed getName] $inward]
+      utl::info FLW 109 [format "output register %s (%s): clock from %s refused, %.3f ns of setup into it" $name $port [$feed getName] $inward]
       continue
     }
     if {$buffer_name ne ""} {
-      dict lappend early_placed [$feed getName] [list $buffer_name eco_early_clknet_$early_count $rx $ry]
+      dict lappend early_placed [$feed getName] [list $buffer_name $net_name $rx $ry]
     }
     incr early_moved
     set done 1
-    utl::info FLW 101 [format "output register %s (%s) moved from %s to %s fed from %s: %.3f to %.3f ns at slow (estimated), %s ns of setup into it, clock %s ns off the mean" \
-                         $name $port [$leaf getName] [[$clock_pin getNet] getName] [$feed getName] $slack $after \
-                         [expr {$inward eq "" ? "no" : [format %.3f $inward]}] [expr {$offset eq "" ? "?" : [format %+.3f $offset]}]]
+    utl::info FLW 101 [format "output register %s (%s, %.3f ns at slow) moved from %s to %s fed from %s: clock %+.3f ns off the mean now, %+.3f ns predicted, %s ns of setup into it" \
+                         $name $port $slack [$leaf getName] [[$clock_pin getNet] getName] [$feed getName] $present $predicted \
+                         [expr {$inward eq "" ? "no" : [format %.3f $inward]}]]
     break
   }
   if {!$done} {
