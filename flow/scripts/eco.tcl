@@ -702,6 +702,91 @@ if {$repeaters_on} {
 utl::info FLW 99 "$repeaters repeaters on nets over the slew or capacitance limit at slow; kept: [dict get $repeater_skips clock] clock nets, [dict get $repeater_skips driver] without a single cell driver, [dict get $repeater_skips slack] under [format %.2f $repeater_slack] ns of slack"
 
 # ----------------------------------------------------------------------------
+# Clock nets over the slew limit: a second driver
+# ----------------------------------------------------------------------------
+# On run P40's ECO database 222 of the 582 pins over the 0.5 ns slew limit
+# at ss lay on 19 clock nets, each driven by a clkbuf_8, the strongest clock
+# buffer of the list: upper nets of 6 to 17 buffers over 340 to 730 um of
+# pins (0.50 to 0.61 ns), one clock-pin cluster of 50 sinks (0.65 ns) and
+# the root's nets. A clock net over the limit at slow whose driver is a
+# clock buffer fed from inside the block gets a second driver of the same
+# cell on the same input net: its loads are split at the median of the
+# longer side of their box, the new driver takes the far half and stands at
+# its centre, and the old one moves to the centre of the near half. Both
+# halves keep their level of the tree, so their arrivals move only by the
+# lighter load; hold on the paths that move is repaired below with the rest.
+# The step is off by default (ECO_CLOCK_CLONE): probe E19 ran it, with
+# repeaters on every signal net over 0.5 ns, as a third round on run P40's
+# ECO database.
+set clock_clone [expr {[info exists ::env(ECO_CLOCK_CLONE)] ? $::env(ECO_CLOCK_CLONE) : 0}]
+set clones 0
+set clone_skips [dict create port 0 single 0 driver 0]
+if {$clock_clone} {
+  foreach net [slew_violator_nets slow] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+      dict incr clone_skips driver
+      continue
+    }
+    set cell [$driver getInst]
+    set in_net [[$cell findITerm A] getNet]
+    if {$in_net eq "NULL" || [llength [$in_net getBTerms]]} {
+      dict incr clone_skips port
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [concat [list $iterm] [pin_centre $iterm]] }
+    }
+    if {[llength $loads] < 2} {
+      dict incr clone_skips single
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set ranked [lsort -real -index $axis $loads]
+    set half [expr {[llength $ranked] / 2}]
+    set near [lrange $ranked 0 [expr {$half - 1}]]
+    set far  [lrange $ranked $half end]
+    set centres {}
+    foreach group [list $near $far] {
+      set cx 0.0
+      set cy 0.0
+      foreach load $group {
+        set cx [expr {$cx + [lindex $load 1]}]
+        set cy [expr {$cy + [lindex $load 2]}]
+      }
+      lappend centres [outside_macros [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}] [macro_boxes]]
+    }
+    incr clones
+    set master [$cell getMaster]
+    set clone [odb::dbInst_create $block $master eco_clock_clone_$clones]
+    set clone_net [odb::dbNet_create $block eco_clock_clonenet_$clones]
+    $clone_net setSigType CLOCK
+    lassign [lindex $centres 1] fx fy
+    $clone setLocation [expr {int($fx)}] [expr {int($fy)}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $in_net
+    [$clone findITerm X] connect $clone_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [lindex $centres 0] nx ny
+    $cell setLocation [expr {int($nx)}] [expr {int($ny)}]
+    utl::info FLW 110 [format "clock net %s (%d loads) split: %d loads behind eco_clock_clone_%d" \
+                         [$db_net getName] [llength $loads] [llength $far] $clones]
+  }
+}
+utl::info FLW 111 "$clones clock nets over the slew limit at slow split; kept: [dict get $clone_skips port] fed from a port, [dict get $clone_skips single] with one load, [dict get $clone_skips driver] without a clock buffer driver"
+
+# ----------------------------------------------------------------------------
 # Output registers on an earlier clock
 # ----------------------------------------------------------------------------
 # On run P40's ECO database the sign-off found scan_out[5] 0.214 ns short
@@ -1313,13 +1398,13 @@ if {[info exists ::env(ECO_ESTIMATE_ONLY)] && $::env(ECO_ESTIMATE_ONLY)} {
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
-# Every untouched cell is locked, so that only the new and resized ones move
-# and the routing of the rest stands.
+# Every untouched cell is locked, so that only the new, resized and moved
+# ones move and the routing of the rest stands.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $cells_before $name] ne [inst_state $inst]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
