@@ -149,8 +149,8 @@ more. The rows were removed and the others given P36's figures (commit
 
     SIGNOFF OPEN dde (not signed off): 23 passed; open: antenna, slack,
     clocks, electrical, goals
- The figures are listed below against the flow's
-database.
+
+The figures are listed below against the flow's database.
 
 ==========================================  ==============  ==============
 Check                                       P36, 6_final    P36, 7_eco

@@ -210,25 +210,25 @@ the output-repeater step:
 
 The other figures against P39's:
 
-==========================================  ==============  ==============
-Check                                       P39, 7_eco      P40, 7_eco
-==========================================  ==============  ==============
-Setup at ss, func, internal endpoints       -0.026 ns       +0.0003 ns
-                                            (``u_m5/csb1``)  (``u_m5/csb1``)
-Setup at ss, func, output ports             -0.124 ns, 9    -0.569 ns, 4
-Setup at tt and ff                          met             +1.15, +1.50 ns
-Hold at ss, tt, ff (worst of both modes)    +0.22, +0.05,   +0.19, +0.03,
-                                            +0.013 ns       +0.0006 ns
-Port registers off the mean at ss           0.493 ns        0.265 ns
-Clock-pin slew at tt                        139 ps          139.1 ps
-Slew at ss, tt, ff (pins over)              653, 27, 5      582, 12, 7
-Capacitance at ss (pins over)               5               0
-Antenna nets                                1               0
-Routing, DRC, LVS                           clean           clean
-Static IR drop (estimate)                   0.26%           0.26%
-Power at the workload (estimate)            130.9 mW        130.9 mW
-Cell area                                   621,132 um2     621,408 um2
-==========================================  ==============  ==============
+==========================================  ================  ================
+Check                                       P39, 7_eco        P40, 7_eco
+==========================================  ================  ================
+Setup at ss, func, internal endpoints       -0.026 ns         +0.0003 ns
+                                            (``u_m5/csb1``)   (``u_m5/csb1``)
+Setup at ss, func, output ports             -0.124 ns, 9      -0.569 ns, 4
+Setup at tt and ff                          met               +1.15, +1.50 ns
+Hold at ss, tt, ff (worst of both modes)    +0.22, +0.05,     +0.19, +0.03,
+                                            +0.013 ns         +0.0006 ns
+Port registers off the mean at ss           0.493 ns          0.265 ns
+Clock-pin slew at tt                        139 ps            139.1 ps
+Slew at ss, tt, ff (pins over)              653, 27, 5        582, 12, 7
+Capacitance at ss (pins over)               5                 0
+Antenna nets                                1                 0
+Routing, DRC, LVS                           clean             clean
+Static IR drop (estimate)                   0.26%             0.26%
+Power at the workload (estimate)            130.9 mW          130.9 mW
+Cell area                                   621,132 um2       621,408 um2
+==========================================  ================  ================
 
 The SRAM path figures rest on the kit's typical-only SRAM view and are
 estimates. The hold figure at ff is the scan chain head

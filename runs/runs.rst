@@ -111,7 +111,7 @@ P37   clean checkout c91f3a0    5_1 grt   -0.10 g    n/a        -0.13 g    -0.02
 P37   P37, ECO, lean            7_eco     -1.52      n/a        n/a        -0.04     210       0        620,012     ``p37_grt_repair.rst``
 E7    P37, ECO, repair_design   7_eco     n/a        n/a        n/a        n/a       n/a       19       n/a         ``p37_grt_repair.rst``
 E8    P37, ECO, no sizing       7_eco     -0.08      n/a        n/a        -0.04     n/a       0        n/a         ``p37_grt_repair.rst``
-P38   P37 tree, margins 30/20  5_1 grt   -2.93 g    n/a        -32.48 g   -0.02 g   n/a       n/a      n/a         ``p38_eco_steps.rst``
+P38   P37 tree, margins 30/20   5_1 grt   -2.93 g    n/a        -32.48 g   -0.02 g   n/a       n/a      n/a         ``p38_eco_steps.rst``
 E9    P37, ECO, macro buffers   7_eco     -0.43      n/a        n/a        -0.04     n/a       0        n/a         ``p38_eco_steps.rst``
 E10   E9, port registers, hold  7_eco     -0.46      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
 E11   E10, sizing limited       7_eco     -0.21      n/a        n/a        +0.06     n/a       0        n/a         ``p38_eco_steps.rst``
@@ -125,6 +125,11 @@ E15   P39, repeaters, early     7_eco     n/a        n/a        n/a        n/a  
 E16   P39, early clock, sizing  7_eco     -0.04      n/a        n/a        -0.01     n/a       0        n/a         ``p40_eco_rounds.rst``
 E17   E16, 14 repeaters         7_eco     -0.03      n/a        n/a        -0.02     n/a       0        n/a         ``p40_eco_rounds.rst``
 P40   P39, ECO at 5177b92       7_eco     -0.57      n/a        n/a        +0.00     210       0        621,408     ``p40_eco_rounds.rst``
+E18   P39, output clock         7_eco     +0.01 e    n/a        0.00 e     +0.04 e   n/a       n/a      n/a         ``p43_output_clock.rst``
+P41   P39, ECO at f33ec29       7_eco     n/a        n/a        n/a        n/a       210       stopped  n/a         ``p43_output_clock.rst``
+P42   P39, ECO at c53a539       7_eco     -0.09      n/a        n/a        +0.01     210       0        621,540     ``p43_output_clock.rst``
+P43   P39, ECO at 4c53a7b       7_eco     -0.34      n/a        n/a        +0.04     210       0        621,368     ``p43_output_clock.rst``
+E19   P40, slew round           7_eco     n/a        n/a        n/a        n/a       n/a       2        n/a         ``p43_output_clock.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -195,6 +200,16 @@ the count after the 40 iterations of its first detailed route.
 P40's 7_eco row gives the sign-off's figures of ``make signoff`` on P39's
 checkout brought to commit ``5177b92`` (two ECO rounds): WNS with the
 output ports (+0.0003 ns without them), hold at ff (+0.0006 ns).
+E18 is the first ECO round of commits ``f33ec29`` and ``c53a539`` on P39's
+final database in estimate-only mode (no placement or route); its figures
+are that session's estimate after repair. P41 to P43 ran ``make signoff``
+on P39's checkout and route database (P41) and on copies of them (P42,
+P43) at commits ``f33ec29``, ``c53a539`` and ``4c53a7b``; P41's second round stopped in its
+legalization (DPL-0033) and no sign-off ran. P42's and P43's rows give the
+sign-off's figures, WNS with the output ports (P43: -0.168 ns without
+them) and hold at ff. E19 is one ECO round on P40's ECO database at three
+threads; its DRC column is the count after the 40 iterations of its first
+detailed route, and it had not finished when its record was written.
 P39's grt row gives the route stage's own estimate at slow, as P37's (the
 database is the same, bit for bit); its 7_eco row gives the sign-off's
 figures of ``make signoff`` in that checkout brought to commit ``99c7103``,

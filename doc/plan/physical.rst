@@ -763,14 +763,29 @@ Repeaters                   a net over 0.7 ns of slew or over its           0.7 
                             loads that move, gets a ``buf_8``: in the
                             middle of a two-pin net, ahead of the far half
                             of the loads, or at a macro's output pin
-Output registers earlier    a register that launches an output path with    off
-                            less than 0.1 ns of setup slack at ss moves its
-                            clock pin from its leaf net to the net that
-                            feeds the leaf buffer
-Output repeaters            on an output path with less than 0.1 ns of      on
+Clock nets split            a clock net over the slew limit at ss whose     off
+                            driver is a clock buffer fed from inside the
+                            block takes a second driver of the same cell
+                            on the same input net, which takes the far
+                            half of its loads
+Output registers earlier    a register that launches an output path with    on
+                            less than 0.1 ns of setup slack at ss takes
+                            its clock from a ``clkbuf_2`` and a
+                            ``clkbuf_8`` of its own at the register, fed
+                            from a net up to three clock buffers above its
+                            leaf that a clock buffer of drive 4 or more
+                            drives; the level is the highest at which the
+                            feeding net's extracted arrival plus 0.55 ns
+                            lies within 0.4 ns of the clock's mean and
+                            0.15 ns before the register's present clock,
+                            and every path into the register keeps 1.0 ns
+                            of setup slack; registers within 60 um on one
+                            feeding net share the branch
+Output repeaters            on an output path with less than 0.1 ns of      off
                             setup slack at ss, one buffer whose input and
                             output nets carry only the path, between
-                            drivers at most 400 um apart, comes out
+                            drivers at most 400 um apart and behind a
+                            buffer, comes out
 Output paths                on an output path with less than 0.2 ns of      off
                             setup slack at ss, the loads off the path on
                             each of its nets go behind a ``buf_4`` at the
@@ -790,8 +805,8 @@ Route                       unchanged cells locked, changed nets rewired    on
                             after the incremental global route
 Detoured guides             a signal net whose guides span more than three  on
                             times its pins' half perimeter and 200 um
-                            beyond it gets guides over its pins' box; every
-                            guide marked congested is written again
+                            beyond it gets guides over its pins' box;
+                            every guide marked congested is written again
                             unmarked; at most 40 detailed-routing
                             iterations
 Rip-up                      after each detailed route that leaves           2
@@ -861,6 +876,28 @@ joined net took seven antenna diodes while the hold repair sized its
 drivers down for the outputs' hold at ff. The records are in
 ``runs/p40_eco_rounds.rst``.
 
+The ``scan_out`` registers then took their clock from a branch of their
+own (record ``runs/p43_output_clock.rst``). Their clock passes
+``clkbuf_3_1_0`` at 4.57 ns at ss and arrives at 5.72 ns, 0.23 ns after
+the mean, behind a balance ``clkbuf_2``, a level buffer and a leaf buffer.
+One buffer on the net above the leaf gave nothing back once extracted (run
+P41). Two buffers behind ``clkbuf_3_1_0``, a ``clkbuf_4`` and then a
+``clkbuf_2`` that drove the seven registers, took the output misses from
+0.843 to 0.240 ns in all (run P42), but the ``clkbuf_2`` left 223 ps of
+slew at tt on the registers' clock pins and 0.36 ns at ss, which lengthened
+their clock-to-output, and the session had read the branch 0.6 ns shorter
+than its extraction did, since it reads new nets without wire. So the
+branch now ends on a ``clkbuf_8``, and its level is chosen from the
+feeding net's extracted arrival. On run P43 the registers' clock arrived
+0.41 ns earlier than on P40 at 0.14 ns of slew and every clock check of
+the sign-off passed, but the second round's sizing of a buffer on the
+``scan_out[5]`` path rerouted its nets with about 90 fF more wire, and
+that path missed by 0.339 ns. The ECO session also reads the output paths
+0.08 to 0.095 ns better than the sign-off on the same database and
+extraction, for a reason not yet found. Sizing on these paths therefore
+needs the nets' wires kept, or a target above that offset, before the
+step can close them.
+
 
 12. Open Points
 ===============
@@ -884,10 +921,11 @@ The following points are open.
   nets ends clean (run P36), but the ECO's electrical repair and clock-pin
   split do not fit into it (section 11). Giving the labeler's pass-one core the
   court instead (runs P30 and D3) overflowed by 26,541 or more.
-- After the ECO stage of run P40, four output ports miss their budget at
-  ss (up to 0.569 ns, section 11), and 582 pins are over the 0.5 ns slew
-  limit at ss, among them the clock tree's upper nets behind ``clkbuf_8``,
-  which only a tree with more, shorter upper nets mends.
+- After the ECO stage of run P43, two output ports miss their budget at ss
+  (0.381 ns in all, section 11) and two internal endpoints miss, the worst
+  an SRAM select path by 0.168 ns (an estimate); 564 pins are over the 0.5 ns slew limit at ss,
+  among them the clock tree's upper nets behind ``clkbuf_8``, which only a
+  tree with more, shorter upper nets, or a second driver on each, mends.
 - The locked outline of 3,642,000 um2 overflows by 52,690 to 63,428 in the
   three arrangements of section 3.4 (runs P27 to P29), and the flow keeps
   the outline declared at RTL freeze.

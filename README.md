@@ -11,48 +11,49 @@ APB3. It is one flat block, `dde_top`, on sky130hd restricted to the
 yield-approved cell list, with seven 512 x 32 SRAMs in an L-shaped outline, at
 80 MHz (12.5 ns) at ss, 1.60 V, 100 C.
 
-![Route of the L, run P40 after the ECO at 5177b92](doc/images/dde_route.png)
+![Route of the L, run P43 after the ECO at 4c53a7b](doc/images/dde_route.png)
 
-*The GDS of run P40 after the ECO stage of commit `5177b92`, top-level
+*The GDS of run P43 after the ECO stage of commit `4c53a7b`, top-level
 wiring only: met1 to met4 and the grid, SRAM outlines grey. The memories
 stand spread inside the outline, the pipeline fills the northwest arm and
 the labeler the read band between the two rows of memories. The picture is
 drawn by `scripts/gds_picture.py` from the GDS.*
 
 **Status: not signed off (`SIGNOFF OPEN`).** Release 1.0 (tag `v1.0`)
-handed over run P32. The last sign-off run is P40
-(`runs/p40_eco_rounds.rst`): run P39's clean checkout of commit `122a195`,
-taken by `make final NUM_CORES=8` through the route stage into an empty
-build folder, brought to commit `5177b92`, whose changes since touch only
-the ECO stage and documents, for `make signoff` with `--record`. Its
-sign-off failed only on the antenna row of `signoff/pending`, under which
-nothing failed any more; with the row removed, a second sign-off run on
-the same database gave `SIGNOFF OPEN` with 25 checks passed and slack,
-electrical and goals open under their rows. Two own checks fail (the clock report at ss and
-`make worst-case`). The ECO stage now runs its round twice, the second on
-the first's extraction, puts repeaters on the nets over 0.7 ns of slew,
-sizes the slowest cell of paths near the limit and takes one repeater out
-of short output paths. Routing, DRC and LVS are clean, no net breaks the
-antenna rule, no pin is over capacitance, every clock check of the
-sign-off passes (port registers within 0.265 ns of the mean), hold passes
-at every corner in both modes (+0.0006 ns at ff) and setup at ss is met on
-every internal endpoint (+0.0003 ns, on an SRAM path timed on the
-typical-only view). Still open: four output ports short of their budget at
-ss (-0.569 ns on `m_axis_rec_tdata[62]`, -0.214 ns on `scan_out[5]`),
-which the output-repeater step made worse, 582 pins over the slew limit at
-ss, the own clock report (skew 0.791 ns and insertion up to 6.01 ns at
-ss), the locked outline and the labeler's adversarial frames (`make
-worst-case`), for which no bounded change below about 150,000 um2 is
-known ("Swingle-DDE Labeler", section 10.4). The figures below come from
-run P40 at commit `5177b92`; the CI dry run of commit `e9463d9` passed in
-703 s with an empty HOME.
+handed over run P32. The last sign-off run is P43
+(`runs/p43_output_clock.rst`): a copy of run P39's clean checkout of
+commit `122a195`, taken by `make final NUM_CORES=8` through the route
+stage into an empty build folder, brought to commit `4c53a7b`, whose
+changes since touch only the ECO stage and documents, for `make signoff`
+with `--record`. It gave `SIGNOFF OPEN` with 25 checks passed and slack,
+electrical and goals open under their rows of `signoff/pending`. The ECO
+stage now clocks output registers that miss their budget from a branch
+of their own (a `clkbuf_2` and a `clkbuf_8` fed from higher up the
+tree), which brought the `scan_out` registers' clock 0.41 ns earlier;
+the output-repeater step of P40 is off. Routing, DRC and LVS are clean, no
+net breaks the antenna rule, no pin is over capacitance, every clock check
+of the sign-off passes (port registers within 0.268 ns of the mean,
+clock-pin slew at tt 139.1 ps) and hold passes at every corner in both
+modes (+0.037 ns at ff). Still open: setup at ss in func on two output
+ports (-0.339 ns on `scan_out[5]`, whose path the second ECO round
+resized and rerouted with about 90 fF more wire) and on two internal
+endpoints (-0.168 ns on an SRAM select path, an estimate on the
+typical-only view), 564 pins over the
+slew limit at ss, the own clock report (skew 1.065 ns and insertion up to
+6.01 ns at ss, skew 0.378 ns at ff), the locked outline and the labeler's
+adversarial frames (`make worst-case`), for which no bounded change below
+about 150,000 um2 is known ("Swingle-DDE Labeler", section 10.4). Run P42
+(commit `c53a539`) missed on four output ports by 0.240 ns in all but
+failed the clock-pin slew at tt. The figures below come from run P43 at
+commit `4c53a7b`; the CI dry run of commit `4c53a7b` passed in 560 s with
+an empty HOME.
 
 ## Targets and results
 
 The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage, mutant, routed and sign-off figures are from the sign-off run of
-P40 at `5177b92`, the global-route figures from P39's route stage (the same
-database as P37's and P40's). Rows that name P33 or earlier were not measured
+P43 at `4c53a7b`, the global-route figures from P39's route stage (the same
+database as P37's, P40's and P43's). Rows that name P33 or earlier were not measured
 again. Timing is at ss in the sign-off constraints, 375 ps of
 uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
 the kit's typical-only view and is an estimate.
@@ -63,9 +64,9 @@ the kit's typical-only view and is an estimate.
 | Map latency | at most 26 clocks | 18 | bench `workload` |
 | Record latency | at most 2,048 clocks | 124 in the workload; 2,885 in the adversarial drain frame, a miss | bench `workload`; `make worst-case` |
 | Pixel queue | no pixel of a legal frame lost | the adversarial queue frame fills the 448-pixel queue at map pixel 65,874, a miss | `make worst-case` |
-| Bench runs | all pass | 12 of 12 | `signoff` bench, run P40 at `5177b92` |
-| Coverage | 90% lines and branches | 99.3% lines, 96.7% branches | `signoff` coverage, run P40 at `5177b92` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (both survivors argued invisible at the ports); the timing-only mutant is caught by a frame that the RTL meets by 74 clocks of 2,048 | `signoff` mutants, run P40 at `5177b92`; tests/cases/README.rst |
+| Bench runs | all pass | 12 of 12 | `signoff` bench, run P43 at `4c53a7b` |
+| Coverage | 90% lines and branches | 99.3% lines, 96.7% branches | `signoff` coverage, run P43 at `4c53a7b` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (both survivors argued invisible at the ports); the timing-only mutant is caught by a frame that the RTL meets by 74 clocks of 2,048 | `signoff` mutants, run P43 at `4c53a7b`; tests/cases/README.rst |
 | Cells | about 38,000 (ceiling 76,000) | 59,750 cells at synthesis, 71,729 placed (64,630 and 437,353 um2 at RTL freeze) | `signoff`, run P39 at `99c7103` |
 | Outline | bounding box at most 3,642,000 um2 | 4,161,456 um2; the locked outline overflows by 52,690 to 63,428 in three arrangements | runs P27 to P29 |
 | Starting utilization | 45% | 31.4% in the declared outline | RTL freeze, doc/plan.rst |
@@ -74,22 +75,22 @@ the kit's typical-only view and is an estimate.
 | Scan chains | 8 chains, none across domains | 983, 983, 5 x 982 and 264 flip-flops, all 7,140 on a chain | `scripts/scan_shift_sim.py`, run P32 |
 | Scan shift simulation | every chain shifts | pass on the final netlist of P33 | `scripts/scan_shift_sim.py` |
 | Four-state simulation | no control output unknown after reset | pass on the synthesized netlist (CI, commit `553823d`) and the final netlist of P33 | `scripts/four_state_sim.py` |
-| Clock gating coverage | own floor 70% | 73.5% | `scripts/clock_gating.py`, run P40 at `5177b92` |
-| Clock skew, pix_clk | own limit 0.375 ns | 0.791 ns at ss, a miss (0.317 ns on P36, before the clock-pin clusters); passes at ff | `scripts/clock_report.tcl`, run P40 at `5177b92` |
-| Clock insertion, pix_clk | own limit 3.75 ns | 5.22 to 6.01 ns at ss, a miss; passes at ff | `scripts/clock_report.tcl`, run P40 at `5177b92` |
-| SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the ECO database | `flow/scripts/check_sram_capture.tcl`, run P40 at `5177b92` |
-| Withdrawn cells | none in any netlist | none from synthesis to the ECO netlist and the hand-off netlist | `scripts/audit_cells.py`, run P40 at `5177b92` |
+| Clock gating coverage | own floor 70% | 73.5% | `scripts/clock_gating.py`, run P43 at `4c53a7b` |
+| Clock skew, pix_clk | own limit 0.375 ns | 1.065 ns at ss and 0.378 ns at ff, misses (0.791 ns and a pass on P40; 0.317 ns on P36, before the clock-pin clusters): the `scan_out` registers' own branch is now the earliest of the tree | `scripts/clock_report.tcl`, run P43 at `4c53a7b` |
+| Clock insertion, pix_clk | own limit 3.75 ns | 4.94 to 6.01 ns at ss, a miss; passes at ff | `scripts/clock_report.tcl`, run P43 at `4c53a7b` |
+| SRAM capture edge | 0.75 ns of the macro's hold | pass at ss and ff on the ECO database | `flow/scripts/check_sram_capture.tcl`, run P43 at `4c53a7b` |
+| Withdrawn cells | none in any netlist | none from synthesis to the ECO netlist and the hand-off netlist | `scripts/audit_cells.py`, run P43 at `4c53a7b` |
 | Global route | no overflow | 210 after the tree (P39 and P37), 224 (P34); 528 and 1,901 before the RTL and grid changes (F20d) | runs P39, P37, P34, F20d |
-| Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P40 at `5177b92` |
-| Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P40 at `5177b92` |
-| Setup and hold at ss and ff, routed | no negative slack | setup at ss met on every internal endpoint (+0.0003 ns, an SRAM select path timed on the typical-only view, an estimate); four output ports short at ss in func, -0.569 ns on `m_axis_rec_tdata[62]`, -0.214, -0.046 and -0.014 ns on `scan_out[5]`, `[4]` and `[2]` (-0.124 ns on nine `scan_out` outputs on P39); setup passes at tt and ff; hold passes at every corner in both modes, +0.0006 ns at ff | `signoff` slack, run P40 at `5177b92` |
-| Routing, antennas | clean | clean: no net over an antenna rule (1 on P39) | `signoff` routing and antenna, run P40 at `5177b92` |
-| DRC, LVS | clean | clean | `signoff` drc and lvs, run P40 at `5177b92` |
-| Slew and capacitance | Liberty's and the constraints' limits | 582 pins over 0.5 ns at ss, 12 at tt, 7 at ff (653, 27 and 5 on P39); none over capacitance (5 on P39) | `signoff` electrical, run P40 at `5177b92` |
-| Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139.1 ps, port registers within 0.265 ns of the mean at ss (0.493 ns on P39) | `signoff` clocks, run P40 at `5177b92` |
-| Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P40 at `5177b92` |
-| CI time | aim of 20 minutes | about 12 minutes (703 s) | CI dry run of commit `e9463d9` |
-| Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | all 227 items pass; model port slacks within 3.8 ps at ss and 1.6 ps at ff | `scripts/check_handoff.py`, `make handoff handoff-check` on P40's ECO database |
+| Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass | `signoff` gatesim, equiv and rtl, run P43 at `4c53a7b` |
+| Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P43 at `4c53a7b` |
+| Setup and hold at ss and ff, routed | no negative slack | setup at ss in func short on two output ports, -0.339 ns on `scan_out[5]` (0.381 ns in all), and on two internal endpoints, -0.168 ns on an SRAM select path timed on the typical-only view (an estimate); P42 missed on four output ports by 0.240 ns in all, P40 by 0.843 ns; setup passes at tt and ff; hold passes at every corner in both modes, +0.037 ns at ff | `signoff` slack, run P43 at `4c53a7b` |
+| Routing, antennas | clean | clean: no net over an antenna rule | `signoff` routing and antenna, run P43 at `4c53a7b` |
+| DRC, LVS | clean | clean | `signoff` drc and lvs, run P43 at `4c53a7b` |
+| Slew and capacitance | Liberty's and the constraints' limits | 564 pins over 0.5 ns at ss, 2 at tt, none at ff (582, 12 and 7 on P40); none over capacitance | `signoff` electrical, run P43 at `4c53a7b` |
+| Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139.1 ps, port registers within 0.268 ns of the mean at ss (P42: 223.4 ps on the seven `scan_out` registers behind a `clkbuf_2`, a miss) | `signoff` clocks, run P43 at `4c53a7b` |
+| Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P43 at `4c53a7b` |
+| CI time | aim of 20 minutes | about 9 minutes (560 s) | CI dry run of commit `4c53a7b` |
+| Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | all 227 items pass; model port slacks within 3.8 ps at ss and 0.9 ps at ff | `scripts/check_handoff.py`, `make handoff handoff-check` on P43's ECO database |
 
 ## What is closed and what is open
 
@@ -117,11 +118,14 @@ stage repairs the electrical limits, clock-pin slew and timing on the
 global route before detailed routing (run P37). The sign-off's clock
 checks, clock-pin slew at tt and port registers within 0.5 ns of the mean,
 pass after the ECO, and hold passes at every corner in both modes (runs
-P39 and P40). The ECO's reroutes keep to their pins' box (runs E12 and
+P39, P40 and P43). The ECO's reroutes keep to their pins' box (runs E12 and
 P39), and its antenna rounds route (runs E14 and P39). Two ECO rounds, the
 second on the first's extraction, meet setup at ss on every internal
 endpoint and leave no net over the antenna rule and no pin over
-capacitance (run P40 at `5177b92`). The hand-off views of P40's ECO
+capacitance (run P40 at `5177b92`). Output registers that miss their
+budget take their clock from a branch of their own, which passes the
+sign-off's clock checks and the equivalence of every register's clock
+(run P43). The hand-off views of P43's ECO
 database pass their check.
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
@@ -130,29 +134,36 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   rows for about 620,000 um2 of placed cells, and three arrangements designed
   for it overflow by 52,690 to 63,428 after placement (runs P27 to P29); the
   flow keeps the declared outline;
-- timing and the electrical limits after the ECO (run P40 at `5177b92`):
-  four output ports short of their budget at ss in func, by 0.843 ns in
-  all (-0.569 ns on `m_axis_rec_tdata[62]`, -0.214 ns on `scan_out[5]`).
-  The ECO's output-repeater step caused both: it joined a net behind an
-  `o22ai_4` that was then routed with 92 fF, and on `scan_out[5]` the
-  joined 340 um net took seven antenna diodes while the hold repair sized
-  its drivers down for the outputs' hold at ff (P39 missed on nine
-  `scan_out` outputs by up to 0.124 ns; moving their registers' clock pins
-  up the tree broke the clock-pin slew at tt, probe E16). 582 pins over
-  the slew limit at ss (on P39 a third of them lay on the clock tree's
-  upper nets behind `clkbuf_8`, the largest clock buffer of the list, and
-  most of the rest on long nets behind `buf_8` or flip-flops); repeaters on every such net left 103
-  routing markers in the read band (probe E15), so the ECO takes only nets
-  over 0.7 ns. Route-stage slew margins of 30% cost
-  2.8 ns of setup at the global route (run P38), and the ECO's
-  `repair_design` is off since it stalled P36's ECO route on 3,211 nets
-  (runs E3 and E5). The global route still overflows by 210 after the
-  tree, and the route stage leaves some 20 detoured nets, most of them
-  SRAM read data, to the detailed router;
-- the clock tree: on the ECO database of P40 the own clock report fails at
-  ss on insertion (5.22 to 6.01 ns against 3.75 ns) and on skew (0.791 ns
-  against 0.375 ns, after the route stage's clock-pin clusters), while
-  every clock check of the sign-off passes; runs C1 to C13, leaf gates and
+- timing and the electrical limits after the ECO (run P43 at `4c53a7b`):
+  two output ports short of their budget at ss in func, by 0.381 ns in
+  all (-0.339 ns on `scan_out[5]`), and two internal endpoints, by
+  0.307 ns in all (-0.168 ns on an SRAM select path behind an `or4_1` of
+  1.35 ns, an estimate; met on P40). The `scan_out`
+  registers' clock now arrives 0.41 ns earlier, but the second ECO round
+  sized a buffer on the `scan_out[5]` path and the reroute of its two nets
+  added about 90 fF of wire; the ECO session also reads these output paths
+  0.08 to 0.095 ns better than the sign-off on the same database, for a
+  reason not yet found. Sizing on such paths needs their wires kept, or
+  a target above that offset (P42, with a `clkbuf_2` at the end of the
+  branch, missed by 0.240 ns in all and failed the clock-pin slew at tt;
+  P40, with the output-repeater step, by 0.843 ns). 564 pins over the
+  slew limit at ss (on P40 222 on 19 clock nets behind `clkbuf_8`, the
+  largest clock buffer of the list, and most of the rest on long nets
+  behind `buf_8` or flip-flops, 98 of those nets with more than 1 ns of
+  setup slack); repeaters on every such net left 103 routing markers in
+  the read band (probe E15), so the ECO takes only nets over 0.7 ns.
+  Route-stage slew margins of 30% cost 2.8 ns of setup at the global
+  route (run P38), and the ECO's `repair_design` is off since it stalled
+  P36's ECO route on 3,211 nets (runs E3 and E5). The global route still
+  overflows by 210 after the tree, and the route stage leaves some 20
+  detoured nets, most of them SRAM read data, to the detailed router;
+- the clock tree: on the ECO database of P43 the own clock report fails at
+  ss on insertion (4.94 to 6.01 ns against 3.75 ns), on skew (1.065 ns
+  against 0.375 ns; 0.791 ns on P40, after the route stage's clock-pin
+  clusters) and on three SRAM read clocks 0.38 to 0.72 ns off their
+  capture registers, and at ff on skew (0.378 ns), since the `scan_out`
+  registers' own branch is now the earliest of the tree, while every clock
+  check of the sign-off passes; runs C1 to C13, leaf gates and
   a scripted trunk among them, found no tree that reaches 3.75 ns;
 - starting utilization, 31.4% in the declared outline;
 - the labeler's pixel queue and end-of-frame drain, which have no bound
@@ -171,7 +182,7 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   removes its reset survives, because the one extra write it causes inside
   a pixel reset is rewritten before any read;
 - the hand-off views: `make handoff` builds every view from the signed
-  database, and on P40's ECO database their check passes (227 of 227
+  database, and on P43's ECO database their check passes (227 of 227
   items). The output slews at the pins that the model passes to the chip
   were not read again after P32. The abstract leaves the notch free of
   obstructions, so that the frame-store controller's pins there stay
