@@ -38,13 +38,19 @@ if {[info exists ::env(ECO_DONT_USE)]} {
   set_dont_use $::env(ECO_DONT_USE)
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-
+# The parasitics come before the constraints, as in the sign-off: the port
+# budgets count from the register nearest the clock's mean arrival, which
+# the constraints pick when they are read. Read before the parasitics, they
+# picked u_pipeline.u_map_out.head[2] on run P43's first round, 0.08 ns
+# after the mean once extracted, so this session read every output path
+# 0.08 to 0.095 ns better than the sign-off did.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_spef -corner typ  $::env(ECO_SPEF_TYP)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Ports with a clocked budget

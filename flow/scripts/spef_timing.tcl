@@ -11,12 +11,14 @@ foreach library $::env(TIMING_FAST_LIBS) {
 }
 read_db $::env(TIMING_ODB)
 
+# Parasitics first, so that the constraints take the reference register of
+# the port budgets from the extracted clock arrivals, as the sign-off does.
+read_spef -corner slow $::env(TIMING_SPEF_SLOW)
+read_spef -corner fast $::env(TIMING_SPEF_FAST)
+
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-
-read_spef -corner slow $::env(TIMING_SPEF_SLOW)
-read_spef -corner fast $::env(TIMING_SPEF_FAST)
 
 report_worst_slack -max
 report_worst_slack -min
