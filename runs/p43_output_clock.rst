@@ -202,10 +202,20 @@ database at -0.030 ns on ``scan_out[2]``, -0.019 ns on ``scan_out[5]``,
 -0.001 ns on ``s_axis_diff_tready`` and +0.008 ns on
 ``m_axis_rec_tdata[62]``, where the second round's session, on the same
 database and extraction, read +0.065, +0.076, +0.079 and +0.089 ns. The
-ECO session thus reads these output paths 0.08 to 0.095 ns better than
+ECO session thus read these output paths 0.08 to 0.095 ns better than
 the sign-off, before any change of its own; P42's sign-off lay 0.125 to
-0.155 ns under its second round's estimate after sizing. The cause of
-that offset was not found.
+0.155 ns under its second round's estimate after sizing. The cause lies
+in the order of the session's reads: it read the constraints before the
+parasitics, so ``at_mean_arrival`` chose the budgets' reference register
+from arrivals without wire (``u_pipeline.u_map_out.head[2]``, captured at
+18.069 ns), which the extraction then put 0.08 ns after the sign-off's
+reference (``u_hfilter.fold_pair_q[37]``, 17.983 ns). The log's own check
+(FLW-0074) had asked ``at_mean_arrival`` again after the parasitics and
+so reported the new register, 5 ps from the mean, not the one in use. With
+the parasitics read first (commit ``fc547b6``), the same session read
+``scan_out[2]`` at -0.036 ns, ``scan_out[5]`` at -0.025 ns,
+``s_axis_diff_tready`` at -0.007 ns and ``m_axis_rec_tdata[62]`` at
++0.003 ns, within 6 ps of the sign-off's manner.
 
 The SRAM select path of P39 misses again (``u_m5/csb1``, -0.168 ns, an
 ``or4_1`` of 1.353 ns on it; met by +0.0003 ns on P40, whose ECO sized a
@@ -287,9 +297,11 @@ and timing figures are not known.
 7. Not Checked
 ==============
 
-The offset of 0.08 to 0.095 ns between the ECO session and the sign-off on
-output paths was read on one database (P43's first round); its cause was
-not traced. No ECO round ran with the wires of resized cells' nets kept,
+The order of reads that set the ECO session's port budgets 0.08 ns off
+the sign-off's was found on one database (P43's first round); the route
+stage's scripts that read the constraints before estimating parasitics
+(``post_cts.tcl``, ``report_timing.tcl``, ``check_sram_capture.tcl``)
+were not examined for the same effect. No ECO round ran with the wires of resized cells' nets kept,
 or with output paths left out of the second round's sizing, so neither is
 known to keep the ``scan_out[5]`` path's first-round slack. The SRAM
 select path of P43 (``u_m5/csb1``) was not traced beyond its report. The

@@ -892,10 +892,11 @@ feeding net's extracted arrival. On run P43 the registers' clock arrived
 0.41 ns earlier than on P40 at 0.14 ns of slew and every clock check of
 the sign-off passed, but the second round's sizing of a buffer on the
 ``scan_out[5]`` path rerouted its nets with about 90 fF more wire, and
-that path missed by 0.339 ns. The ECO session also reads the output paths
-0.08 to 0.095 ns better than the sign-off on the same database and
-extraction, for a reason not yet found. Sizing on these paths therefore
-needs the nets' wires kept, or a target above that offset, before the
+that path missed by 0.339 ns. The ECO session had also read the output
+paths 0.08 to 0.095 ns better than the sign-off, because it read the
+constraints before the parasitics, so that the port budgets counted from a
+register chosen on arrivals without wire; it now reads the parasitics
+first. Sizing on these paths still needs the nets' wires kept before the
 step can close them.
 
 
@@ -926,6 +927,9 @@ The following points are open.
   an SRAM select path by 0.168 ns (an estimate); 564 pins are over the 0.5 ns slew limit at ss,
   among them the clock tree's upper nets behind ``clkbuf_8``, which only a
   tree with more, shorter upper nets, or a second driver on each, mends.
+- The route stage's repair (``post_cts.tcl``) reads the constraints before
+  it estimates parasitics, the order that set the ECO's port budgets
+  0.08 ns off the sign-off's; its effect there has not been measured.
 - The locked outline of 3,642,000 um2 overflows by 52,690 to 63,428 in the
   three arrangements of section 3.4 (runs P27 to P29), and the flow keeps
   the outline declared at RTL freeze.

@@ -141,10 +141,11 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   1.35 ns, an estimate; met on P40). The `scan_out`
   registers' clock now arrives 0.41 ns earlier, but the second ECO round
   sized a buffer on the `scan_out[5]` path and the reroute of its two nets
-  added about 90 fF of wire; the ECO session also reads these output paths
-  0.08 to 0.095 ns better than the sign-off on the same database, for a
-  reason not yet found. Sizing on such paths needs their wires kept, or
-  a target above that offset (P42, with a `clkbuf_2` at the end of the
+  added about 90 fF of wire; the ECO session also read these output paths
+  0.08 to 0.095 ns better than the sign-off, since it read the constraints
+  before the parasitics and so counted the port budgets from a register
+  0.08 ns after the mean (fixed in commit `fc547b6`, after P43). Sizing on
+  such paths needs their wires kept (P42, with a `clkbuf_2` at the end of the
   branch, missed by 0.240 ns in all and failed the clock-pin slew at tt;
   P40, with the output-repeater step, by 0.843 ns). 564 pins over the
   slew limit at ss (on P40 222 on 19 clock nets behind `clkbuf_8`, the
