@@ -1,14 +1,15 @@
-===================================================================
-E18, P41 to P43 and E19: Output Registers on a Clock of Their Own
-===================================================================
+========================================================================
+E18, P41 to P43, E19 and E20: Output Registers on a Clock of Their Own
+========================================================================
 
 Run P40's sign-off left four output ports short of their func-mode budget
 at ss, by 0.843 ns in all (record ``p40_eco_rounds.rst``). This record
 covers the analysis of the ``scan_out`` paths on P40's sign-off database,
 the new output-register step of the ECO stage and its estimate on P39's
 final database (probe E18), runs P41 to P43, which ran ``make signoff``
-with the step in three forms on the same route database, and probe E19,
-an ECO round for the slew limit on P40's ECO database. The figures are
+with the step in three forms on the same route database, probe E19, an
+ECO round for the slew limit on P40's ECO database, and probe E20, P43's
+second round again with the parasitics read before the constraints. The figures are
 the sign-off's unless a line says otherwise.
 
 
@@ -294,7 +295,34 @@ probe's antenna rounds had not begun. No sign-off ran on E19, so its slew
 and timing figures are not known.
 
 
-7. Not Checked
+7. Probe E20: P43's Second Round with the Parasitics Read First
+================================================================
+
+E20 ran the second ECO round of commit ``fc547b6`` (parasitics before
+constraints) on P43's first-round database and extraction, at six
+threads, and the sign-off's slack, electrical, clocks, antenna and routing
+checks on its result (own ``--out``). The session now read the output
+paths as the sign-off does (``scan_out[2]`` -0.021 ns, ``scan_out[5]``
+-0.010 ns, ``s_axis_diff_tready`` -0.007 ns before its changes), sized 16
+cells on paths under 0.1 ns (5 on P43), took out the same four balance
+buffers as P43's second round, and put one port-hold ``buf_1`` at
+``issue_pointer[5]/SCD``, where P43's round had put none. Its route ended
+clean with no net over the antenna rule. The checks found::
+
+    fail setup/func/ss_100C_1v60: -0.47188 ns (at least 0), scan_in[0] to u_labeler.u_queue.issue_pointer[5]$_DFFE_PN0P_/SCD; 5 of 15680 endpoints miss, by 1.24 ns in all
+    fail output_setup/func/ss_100C_1v60: -0.28845 ns (at least 0), u_labeler.u_queue.issue_pointer[1]$_DFFE_PN0P_/Q to scan_out[5]; 2 of 128 endpoints miss, by 0.5476 ns in all
+    fail slew/func/ss_100C_1v60: 559 pins over; worst u_labeler.u_decision.arrived_lost_group[19]$_DFF_P_/D 0.9845 ns (at most 0.5)
+
+and passed clocks, antenna and routing, with hold at +0.056 ns. The
+``scan_in[0]`` path runs through two hold buffers of the route stage and
+a ``wire`` buffer of 130 fF, and the new ``buf_1`` added 0.26 ns to it,
+where the port-hold step had required 0.15 ns of setup to remain in its
+own reading, which takes the new buffer's net without wire (EST-0027). Reading the budgets right is therefore not enough by itself:
+the second round's sizing and port-hold buffers both cost more at the
+sign-off than the session reads, and E20 is worse than P43 on both slack
+items.
+
+8. Not Checked
 ==============
 
 The order of reads that set the ECO session's port budgets 0.08 ns off

@@ -130,6 +130,7 @@ P41   P39, ECO at f33ec29       7_eco     n/a        n/a        n/a        n/a  
 P42   P39, ECO at c53a539       7_eco     -0.09      n/a        n/a        +0.01     210       0        621,540     ``p43_output_clock.rst``
 P43   P39, ECO at 4c53a7b       7_eco     -0.34      n/a        n/a        +0.04     210       0        621,368     ``p43_output_clock.rst``
 E19   P40, slew round           7_eco     n/a        n/a        n/a        n/a       n/a       2        n/a         ``p43_output_clock.rst``
+E20   P43 round 1, fc547b6      7_eco     -0.47      n/a        n/a        +0.06     n/a       0        n/a         ``p43_output_clock.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -210,6 +211,11 @@ sign-off's figures, WNS with the output ports (P43: -0.168 ns without
 them) and hold at ff. E19 is one ECO round on P40's ECO database at three
 threads; its DRC column is the count after the 40 iterations of its first
 detailed route, and it had not finished when its record was written.
+E20 is P43's second ECO round again at commit ``fc547b6`` on P43's
+first-round database, judged by the sign-off's slack, electrical, clocks,
+antenna and routing checks; its WNS is the worst setup slack at ss in
+func (an input path; -0.288 ns on the outputs), its hold the worst
+corner's.
 P39's grt row gives the route stage's own estimate at slow, as P37's (the
 database is the same, bit for bit); its 7_eco row gives the sign-off's
 figures of ``make signoff`` in that checkout brought to commit ``99c7103``,

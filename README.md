@@ -144,7 +144,9 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   added about 90 fF of wire; the ECO session also read these output paths
   0.08 to 0.095 ns better than the sign-off, since it read the constraints
   before the parasitics and so counted the port budgets from a register
-  0.08 ns after the mean (fixed in commit `fc547b6`, after P43). Sizing on
+  0.08 ns after the mean (fixed in commit `fc547b6`, after P43; P43's
+  second round run again with the fix, probe E20, missed by more, through
+  its sizing and a port-hold buffer). Sizing on
   such paths needs their wires kept (P42, with a `clkbuf_2` at the end of the
   branch, missed by 0.240 ns in all and failed the clock-pin slew at tt;
   P40, with the output-repeater step, by 0.843 ns). 564 pins over the
