@@ -213,7 +213,8 @@ from arrivals without wire (``u_pipeline.u_map_out.head[2]``, captured at
 reference (``u_hfilter.fold_pair_q[37]``, 17.983 ns). The log's own check
 (FLW-0074) had asked ``at_mean_arrival`` again after the parasitics and
 so reported the new register, 5 ps from the mean, not the one in use. With
-the parasitics read first (commit ``fc547b6``), the same session read
+the parasitics read first (commit ``fc547b6``; since commit ``e9539aa``
+the switch ``ECO_PARASITICS_FIRST``, off, section 7), the same session read
 ``scan_out[2]`` at -0.036 ns, ``scan_out[5]`` at -0.025 ns,
 ``s_axis_diff_tready`` at -0.007 ns and ``m_axis_rec_tdata[62]`` at
 +0.003 ns, within 6 ps of the sign-off's manner.

@@ -895,9 +895,12 @@ the sign-off passed, but the second round's sizing of a buffer on the
 that path missed by 0.339 ns. The ECO session had also read the output
 paths 0.08 to 0.095 ns better than the sign-off, because it read the
 constraints before the parasitics, so that the port budgets counted from a
-register chosen on arrivals without wire; it now reads the parasitics
-first. Sizing on these paths still needs the nets' wires kept before the
-step can close them.
+register chosen on arrivals without wire. Read the other way round
+(``ECO_PARASITICS_FIRST``, off), P43's second round (probe E20) read them
+as the sign-off does but sized more cells and put a port-hold buffer on a
+chain head, and missed by more. Sizing on these paths needs the nets'
+wires kept, and the port-hold step a reading of its new nets with wire,
+before the stage can close them.
 
 
 12. Open Points
