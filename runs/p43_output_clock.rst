@@ -98,8 +98,9 @@ Its first round moved six ``scan_out`` registers onto two ``clkbuf_4`` fed
 from ``clknet_5_4_0`` and ``clknet_5_5_0``, as E18 had, and its route and
 antenna rounds ended clean. The second round, on the first's extraction,
 read ``scan_out[5]`` at -0.156 ns at ss, ``scan_out[2]`` at -0.131 ns and
-three more under -0.1 ns: the buffer on the net above the leaf gave back
-none of the 0.1 ns that the first round's estimate had promised. It then
+three more under -0.1 ns, where the first round had read -0.148 and
+-0.157 ns before the move and -0.052 and -0.039 ns after it: once
+extracted, the buffer on the net above the leaf gave back nothing. It then
 stopped in its legalization::
 
     [WARNING DPL-0006] Site aligned check failed (1).
@@ -290,9 +291,12 @@ The split clock nets moved arrivals enough that the hold repair inserted
 209 buffers (23 in P43's first round). The detailed route took its 40
 iterations in 72 minutes and ended at 2 markers, where probe E15's 127
 repeaters on P39's final database had left 103. Its first rip-up round,
-which routes again the nets that the markers name, was at its 34th
-iteration with 32 to 65 violations when this record was written, and the
-probe's antenna rounds had not begun. No sign-off ran on E19, so its slew
+which routes again the nets that the markers name, ended at 4 markers::
+
+    [INFO FLW-0105] rip-up round 1: wires of 2 nets named by markers removed and routed again, 4 DRC markers
+
+and its second rip-up round was running when this record was written;
+the probe's antenna rounds had not begun. No sign-off ran on E19, so its slew
 and timing figures are not known.
 
 

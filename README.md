@@ -45,8 +45,10 @@ adversarial frames (`make worst-case`), for which no bounded change below
 about 150,000 um2 is known ("Swingle-DDE Labeler", section 10.4). Run P42
 (commit `c53a539`) missed on four output ports by 0.240 ns in all but
 failed the clock-pin slew at tt. The figures below come from run P43 at
-commit `4c53a7b`; the CI dry run of commit `4c53a7b` passed in 560 s with
-an empty HOME.
+commit `4c53a7b`; the ECO stage since differs from it only by a step and
+a switch that are off by default (commits `1933fb1` and `e9539aa`), and
+no `make signoff` has run since. The CI dry run of commit `5699053` passed
+in 537 s with an empty HOME.
 
 ## Targets and results
 
@@ -89,7 +91,7 @@ the kit's typical-only view and is an estimate.
 | Slew and capacitance | Liberty's and the constraints' limits | 564 pins over 0.5 ns at ss, 2 at tt, none at ff (582, 12 and 7 on P40); none over capacitance | `signoff` electrical, run P43 at `4c53a7b` |
 | Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139.1 ps, port registers within 0.268 ns of the mean at ss (P42: 223.4 ps on the seven `scan_out` registers behind a `clkbuf_2`, a miss) | `signoff` clocks, run P43 at `4c53a7b` |
 | Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P43 at `4c53a7b` |
-| CI time | aim of 20 minutes | about 9 minutes (560 s) | CI dry run of commit `4c53a7b` |
+| CI time | aim of 20 minutes | about 9 minutes (537 s) | CI dry run of commit `5699053` |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | all 227 items pass; model port slacks within 3.8 ps at ss and 0.9 ps at ff | `scripts/check_handoff.py`, `make handoff handoff-check` on P43's ECO database |
 
 ## What is closed and what is open
@@ -144,9 +146,10 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   added about 90 fF of wire; the ECO session also read these output paths
   0.08 to 0.095 ns better than the sign-off, since it read the constraints
   before the parasitics and so counted the port budgets from a register
-  0.08 ns after the mean (fixed in commit `fc547b6`, after P43; P43's
-  second round run again with the fix, probe E20, missed by more, through
-  its sizing and a port-hold buffer). Sizing on
+  0.08 ns after the mean. Read the other way round (commit `fc547b6`,
+  now the switch `ECO_PARASITICS_FIRST`, off), P43's second round, probe
+  E20, read them as the sign-off does but missed by more, through its
+  sizing and a port-hold buffer. Sizing on
   such paths needs their wires kept (P42, with a `clkbuf_2` at the end of the
   branch, missed by 0.240 ns in all and failed the clock-pin slew at tt;
   P40, with the output-repeater step, by 0.843 ns). 564 pins over the
