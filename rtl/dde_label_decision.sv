@@ -137,7 +137,6 @@ module dde_label_decision
   logic        resolve_lost;
   logic [8:0]  resolve_label;
   logic [3:0]  resolve_slot;
-  logic        resolve_head;
   logic        resolve_write;
 
   // translation
@@ -464,13 +463,20 @@ module dde_label_decision
       else $error("dde_label_decision: lookup word missing two clocks after its read");
   end
 
-  // A waiting entry is never taken, so its place only moves down. At the
-  // head a root found goes ahead at once.
+  // A waiting entry is never taken, so its place only moves down, and the
+  // result is written into that place. The entry goes ahead from there in a
+  // later clock, so that which entries leave in a clock never depends on the
+  // link word or its lost bit, and neither reaches the shift of the raw
+  // places.
   assign resolve_slot  = lookup_slot[LOOKUP_STAGES-1];
   assign resolve_lost  = !lookup_issued[LOOKUP_STAGES-1] || hop_lost;
   assign resolve_label = relabel(hop_link, merge_q);
-  assign resolve_head  = lookup_pending[LOOKUP_STAGES-1] && resolve_slot == 4'd0 && !resolve_lost;
-  assign resolve_write = lookup_pending[LOOKUP_STAGES-1] && !(resolve_head && raw_pop);
+  assign resolve_write = lookup_pending[LOOKUP_STAGES-1];
+
+  always_ff @(posedge clk) begin
+    assert (!(rst_n && resolve_write && resolve_slot < 4'(raw_pops)))
+      else $error("dde_label_decision: a waiting entry left before its lookup ended");
+  end
 
   // ---------------------------------------------------------------------------
   // Translation: roots pass, then the cache, then a walk
@@ -503,10 +509,6 @@ module dde_label_decision
       if (!raw_lost) begin
         ahead_push = 1'b1;
         raw_pop    = 1'b1;
-      end else if (resolve_head) begin
-        ahead_push       = 1'b1;
-        ahead_push_label = resolve_label;
-        raw_pop          = 1'b1;
       end else if (!raw_waiting[0] && cache_hit) begin
         ahead_push       = 1'b1;
         ahead_push_label = cache_hit_root;

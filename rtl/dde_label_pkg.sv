@@ -11,7 +11,7 @@ package dde_label_pkg;
   localparam int QUEUE_DEPTH   = 448;
   localparam int CACHE_ENTRIES = 4;
   localparam int LOOKUP_STAGES = 4;
-  localparam int RAW_ENTRIES   = 8;
+  localparam int RAW_ENTRIES   = 9;
   localparam int COUNT_MAX     = 16383;
 
   // ---------------------------------------------------------------------------
