@@ -108,6 +108,10 @@ module dde_label_decision
   logic [3:0]  raw_write_slot;
   logic        raw_lost_flag [RAW_ENTRIES];
   logic        raw_waiting [RAW_ENTRIES];
+  logic [8:0]  shift_label [RAW_ENTRIES + 2];
+  logic [3:0]  shift_orient [RAW_ENTRIES + 2];
+  logic        shift_lost_flag [RAW_ENTRIES + 2];
+  logic        shift_waiting [RAW_ENTRIES + 2];
   logic [8:0]  arriving_label;
   logic [8:0]  arrived_label;
   logic [3:0]  arrived_orient;
@@ -400,14 +404,28 @@ module dde_label_decision
   // clock. A lost entry waits for its lookup, and then holds either the root
   // found or, marked lost still, its own label for the cache and the walker.
   // A lost label never loses again, so the rewrite leaves it as it is.
+  // The shift reads padded copies, so that no index can leave the array and
+  // synthesis keeps no places beyond RAW_ENTRIES.
+  for (genvar slot = 0; slot < RAW_ENTRIES + 2; slot++) begin : g_shift
+    if (slot < RAW_ENTRIES) begin : g_place
+      assign shift_label[slot]     = raw_label[slot];
+      assign shift_orient[slot]    = raw_orient[slot];
+      assign shift_lost_flag[slot] = raw_lost_flag[slot];
+      assign shift_waiting[slot]   = raw_waiting[slot];
+    end else begin : g_pad
+      assign shift_label[slot]     = '0;
+      assign shift_orient[slot]    = '0;
+      assign shift_lost_flag[slot] = 1'b0;
+      assign shift_waiting[slot]   = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < RAW_ENTRIES; slot++) begin
-      if (slot + int'(raw_pops) < RAW_ENTRIES) begin
-        raw_label[slot]     <= relabel(raw_label[slot + int'(raw_pops)], merge_q);
-        raw_orient[slot]    <= raw_orient[slot + int'(raw_pops)];
-        raw_lost_flag[slot] <= raw_lost_flag[slot + int'(raw_pops)];
-        raw_waiting[slot]   <= raw_waiting[slot + int'(raw_pops)];
-      end
+      raw_label[slot]     <= relabel(shift_label[slot + int'(raw_pops)], merge_q);
+      raw_orient[slot]    <= shift_orient[slot + int'(raw_pops)];
+      raw_lost_flag[slot] <= shift_lost_flag[slot + int'(raw_pops)];
+      raw_waiting[slot]   <= shift_waiting[slot + int'(raw_pops)];
     end
     if (resolve_write) begin
       raw_lost_flag[resolve_slot - 4'(raw_pops)] <= resolve_lost;
@@ -545,7 +563,9 @@ module dde_label_decision
   // The first word's link goes ahead at once, marked pending, and the raw
   // entry leaves. Most walks end there, and the next clock only clears the
   // mark; otherwise the root found later replaces the pending entry. The
-  // window never takes a pending entry.
+  // window never takes a pending entry. A first link found to be a root when
+  // the read-ahead had no room for it goes ahead from WALK_DONE a clock
+  // later, so that no lost bit decides which raw entries leave in a clock.
   assign walk_link       = parent_read_word[8:0];
   assign walk_start      = walk_state == WALK_IDLE && raw_count != 4'd0 && raw_lost && !raw_waiting[0] && !cache_hit
                            && !finish && !lookup_pending[0];
@@ -574,10 +594,7 @@ module dde_label_decision
   always_comb begin
     walk_found       = 1'b0;
     walk_found_label = walk_root_now;
-    if (hop_cancel && walk_hops == 9'd0 && !walk_pushed) begin
-      walk_found       = 1'b1;
-      walk_found_label = relabel(hop_link, merge_q);
-    end else if (walk_state == COMPRESS_WAIT && walk_word_valid && compress_ready && walk_left == 9'd1
+    if (walk_state == COMPRESS_WAIT && walk_word_valid && compress_ready && walk_left == 9'd1
                  && !walk_pushed) begin
       walk_found = 1'b1;
     end else if (walk_state == WALK_DONE) begin
@@ -673,7 +690,7 @@ module dde_label_decision
               walk_left <= walk_hops;
               if (walk_hops != 9'd0)
                 walk_state <= COMPRESS_START;
-              else if (walk_pushed || walk_handover)
+              else if (walk_pushed)
                 walk_state <= WALK_IDLE;
               else
                 walk_state <= WALK_DONE;

@@ -87,9 +87,9 @@ the decision's column, so a read and a write never meet on one address. Row 0
 has no previous row, and the reader gives it empty entries without reading M2.
 The row after the last map row gets empty entries too, so no translation is
 started for a row that is never decided. The reader also gives an empty entry
-after the last column of every row. At most eight entries are read and not yet
+after the last column of every row. At most nine entries are read and not yet
 translated. A root goes to the translated entries four clocks after its read
-and a lost label one link from its root seven clocks after it, so the eight
+and a lost label one link from its root eight clocks after it, so the nine
 keep one entry a clock flowing even when every entry is lost. The translation
 passes two entries in one clock when the second is a root or holds the same
 label as the first, so the entries that wait during a walk are caught up
@@ -108,12 +108,15 @@ table (M3).
 The M3 word of a marked label is read in the clock after the entry arrives,
 at most one word a clock and in the order of the entries. The word comes two
 clocks later, its link's bit is looked up over that clock and the next, and
-a link that is not marked is the entry's root. A lost label one link from its
-root is therefore translated three clocks after a root would be, without a
-walk, and the read-ahead of section 2.2 covers the difference. The entry keeps
-its place among the read-ahead entries while it waits and is never taken
-before its lookup ends, and a root found for the first entry goes ahead at
-once.
+a link that is not marked is the entry's root. The entry keeps its place
+among the read-ahead entries while it waits and is never taken before its
+lookup ends. The root found is written into that place, and the entry goes
+ahead from there in the next clock at the earliest. The link word and its bit
+therefore never decide which entries leave in a clock, and stay off the shift
+of the read-ahead places, which is the longest path of the unit otherwise. A
+lost label one link from its root is translated four clocks after a root
+would be, without a walk, and the read-ahead of section 2.2 covers the
+difference.
 
 The entry stays lost if its link is marked as well, or if a walk held the M3
 read port when its word was due to be read. It then looks in a cache of four
@@ -473,7 +476,7 @@ M6    queue words are read at least a clock after they are written; the record
 
 Flip-flop storage beside the SRAMs is bounded by construction: the bitmap of
 lost labels (one bit for each of the 512 labels), the window (four entries of
-13 bits) with its four link flags, one arriving, eight raw read-ahead entries
+13 bits) with its four link flags, one arriving, nine raw read-ahead entries
 with their lost and waiting marks, four translated ones with their pending
 marks, the lookup's label with its raw place in each of its four clocks, the
 four-entry cache (18 bits an entry), the walker's first label, the registered
@@ -669,16 +672,16 @@ lost label h links from its root, h >= 2   2h + 1, then 2 (h - 1) for the compre
 lost label whose word a walk kept unread   as a walk of its label
 =========================================  ==========================================
 
-A lost label one link from its root is translated three clocks later than a
+A lost label one link from its root is translated four clocks later than a
 root, but its lookup runs beside those of the entries behind it, so the
 translation still takes one entry a clock.
 
 While the walker compresses a path, the next lost entry that needs a walk
 waits for it. The entries looked up during a walk read their words before
 the compression or find the read port taken, so those of the walked
-component need walks of their own. The read-ahead holds at most twelve
-entries (eight raw and four translated), so the decision waits once it has
-used them. A walk of h links thus makes the decision wait at least 4h - 13
+component need walks of their own. The read-ahead holds at most thirteen
+entries (nine raw and four translated), so the decision waits once it has
+used them. A walk of h links thus makes the decision wait at least 4h - 14
 clocks when a lost entry that needs a walk follows it.
 
 Without walks, the decision waits only for the parent write queue and, in
@@ -740,14 +743,14 @@ of k - 1 links. Column 0 of row J holds label k, and every later entry of the
 run but the last two holds a label that has lost as well. In row J + 1 the
 entry of column 0 is walked over k - 1 links, and the entry of column 1 (a
 lost label looked up before the compression) waits for the compression. By
-section 10.2 the decision waits at least 4(k - 1) - 13 clocks, and the
+section 10.2 the decision waits at least 4(k - 1) - 14 clocks, and the
 queue, which holds a few pixels before row J + 1, rises by nearly as much.
 By this count alone the queue overflows for k of about 118 and more. Legs in
 every second column allow k up to 253, which gives a wait of about 1,000
 clocks.
 
 With J at the second-last map row the same wait falls after the last map
-pixel has arrived, so D is at least about 4k - 17.
+pixel has arrived, so D is at least about 4k - 18.
 
 In the model every later lost entry of row J is translated by its lookup,
 since the compression has left it one link from its root, while on the RTL
@@ -781,8 +784,8 @@ more than the model on this shape, so these thresholds can lie lower on it
 (argued, not run). On chain (150, 160), the frame of ``worst_overflow``,
 both drop their first pixel at map pixel 81,914. The testbench's adversarial
 drain frame (``worst_drain`` of ``make worst-case``) holds 384 pixels in the
-queue at most and still delivers its summary 2,471 clocks after its last
-pixel, so a summary can be late without an overflow. The model's clock
+queue at most and still delivers its summary 2,359 clocks after its last
+pixel (commit ``bca0db9``), so a summary can be late without an overflow. The model's clock
 counts are estimates, and the unit simulation has not been run on these
 frames.
 
@@ -791,7 +794,7 @@ ordinary noise and a comb with a chain. A map of independent noise is
 foreground wherever its energy clears THRESH_LOW, with random orientations,
 so most rows hold many lost labels a few columns apart, nearly all of them
 one link from their roots. The figures below were measured on the RTL at
-commit ``03a1626`` (``make worst-case WORST_JOBS=2``).
+commit ``bca0db9`` (``make worst-case WORST_JOBS=4``).
 
 =====================================  ==============  ========  ================  ===========
 Frame                                  Queue, most     D         Last input pixel  Result
@@ -799,9 +802,9 @@ Frame                                  Queue, most     D         Last input pixe
 =====================================  ==============  ========  ================  ===========
 noise in frame rows 440 to 511,        64              4         1,481             pass
 THRESH_LOW at the 5th percentile
-noise over the whole frame,            19              4         1,272             pass
+noise over the whole frame,            15              4         1,272             pass
 THRESH_LOW at the median
-comb of 253 teeth with column 505      448, first      not       2,672             fail: 1
+comb of 253 teeth with column 505      448, first      not       2,536             fail: 1
 and a chain of 253 legs at J = 504     pixel dropped   reached                     record, 505
                                        255,978                                     labels,
                                                                                    overflow
@@ -810,9 +813,9 @@ and a chain of 253 legs at J = 504     pixel dropped   reached                  
 The queue occupancy and D therefore remain open items of the labeler for
 frames with walks of two or more links, the chain of this section and the
 comb with a chain among them. Three runs of ``make worst-case`` fail on them
-at commit ``03a1626``: ``worst_queue`` (nested arches, first pixel dropped
-at 65,986), ``worst_drain`` (summary 2,471 clocks after the last pixel) and
-``worst_comb_chain`` (above).
+at commit ``bca0db9``: ``worst_queue`` (nested arches, first pixel dropped
+at 65,986), ``worst_drain`` (summary 2,359 clocks after the last pixel, D 796
+clocks) and ``worst_comb_chain`` (above).
 
 10.4 Changes considered
 -----------------------
@@ -830,7 +833,7 @@ word)                            pixels is about the wait of one full-width
 Larger cache                     The chain costs its walk, not its misses, so
                                  a larger cache saves nothing on this shape.
 Faster pass two (one clock a     Raises the allowed D by about 510 clocks to
-label)                           about 980, less than the 4k - 17 of k = 253,
+label)                           about 980, less than the 4k - 18 of k = 253,
                                  and does not touch the queue.
 Two decisions a clock for        The shape keeps every pixel of row J + 1 in
 background pixels                the foreground.
