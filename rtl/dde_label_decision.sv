@@ -108,10 +108,10 @@ module dde_label_decision
   logic [3:0]  raw_write_slot;
   logic        raw_lost_flag [RAW_ENTRIES];
   logic        raw_waiting [RAW_ENTRIES];
-  logic [8:0]  shift_label [RAW_ENTRIES + 2];
-  logic [3:0]  shift_orient [RAW_ENTRIES + 2];
-  logic        shift_lost_flag [RAW_ENTRIES + 2];
-  logic        shift_waiting [RAW_ENTRIES + 2];
+  logic [8:0]  shift_label [RAW_ENTRIES];
+  logic [3:0]  shift_orient [RAW_ENTRIES];
+  logic        shift_lost_flag [RAW_ENTRIES];
+  logic        shift_waiting [RAW_ENTRIES];
   logic [8:0]  arriving_label;
   logic [8:0]  arrived_label;
   logic [3:0]  arrived_orient;
@@ -400,32 +400,47 @@ module dde_label_decision
 
   assign raw_write_slot = raw_count - 4'(raw_pops);
 
+  // Each place takes the place one or two ahead, by constant indices, so that
+  // no read can leave the array. Past the end the place keeps its own value,
+  // which is never used, since the places behind the last entry are empty.
+  for (genvar slot = 0; slot < RAW_ENTRIES; slot++) begin : g_shift
+    localparam int NEXT  = (slot + 1 < RAW_ENTRIES) ? slot + 1 : slot;
+    localparam int AFTER = (slot + 2 < RAW_ENTRIES) ? slot + 2 : slot;
+
+    always_comb begin
+      case (raw_pops)
+        2'd1: begin
+          shift_label[slot]     = raw_label[NEXT];
+          shift_orient[slot]    = raw_orient[NEXT];
+          shift_lost_flag[slot] = raw_lost_flag[NEXT];
+          shift_waiting[slot]   = raw_waiting[NEXT];
+        end
+        2'd2: begin
+          shift_label[slot]     = raw_label[AFTER];
+          shift_orient[slot]    = raw_orient[AFTER];
+          shift_lost_flag[slot] = raw_lost_flag[AFTER];
+          shift_waiting[slot]   = raw_waiting[AFTER];
+        end
+        default: begin
+          shift_label[slot]     = raw_label[slot];
+          shift_orient[slot]    = raw_orient[slot];
+          shift_lost_flag[slot] = raw_lost_flag[slot];
+          shift_waiting[slot]   = raw_waiting[slot];
+        end
+      endcase
+    end
+  end
+
   // A raw entry that is not lost holds a root and takes merge_q in every
   // clock. A lost entry waits for its lookup, and then holds either the root
   // found or, marked lost still, its own label for the cache and the walker.
   // A lost label never loses again, so the rewrite leaves it as it is.
-  // The shift reads padded copies, so that no index can leave the array and
-  // synthesis keeps no places beyond RAW_ENTRIES.
-  for (genvar slot = 0; slot < RAW_ENTRIES + 2; slot++) begin : g_shift
-    if (slot < RAW_ENTRIES) begin : g_place
-      assign shift_label[slot]     = raw_label[slot];
-      assign shift_orient[slot]    = raw_orient[slot];
-      assign shift_lost_flag[slot] = raw_lost_flag[slot];
-      assign shift_waiting[slot]   = raw_waiting[slot];
-    end else begin : g_pad
-      assign shift_label[slot]     = '0;
-      assign shift_orient[slot]    = '0;
-      assign shift_lost_flag[slot] = 1'b0;
-      assign shift_waiting[slot]   = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < RAW_ENTRIES; slot++) begin
-      raw_label[slot]     <= relabel(shift_label[slot + int'(raw_pops)], merge_q);
-      raw_orient[slot]    <= shift_orient[slot + int'(raw_pops)];
-      raw_lost_flag[slot] <= shift_lost_flag[slot + int'(raw_pops)];
-      raw_waiting[slot]   <= shift_waiting[slot + int'(raw_pops)];
+      raw_label[slot]     <= relabel(shift_label[slot], merge_q);
+      raw_orient[slot]    <= shift_orient[slot];
+      raw_lost_flag[slot] <= shift_lost_flag[slot];
+      raw_waiting[slot]   <= shift_waiting[slot];
     end
     if (resolve_write) begin
       raw_lost_flag[resolve_slot - 4'(raw_pops)] <= resolve_lost;

@@ -131,7 +131,11 @@ one the port serves pass two.
 The link of the first word is sent ahead in the clock it arrives, marked
 pending, and the next entries are translated behind it. The root found later
 replaces the pending entry, and the window never takes a pending entry, so a
-walk of h links costs 2h + 1 clocks. If the walk passed more than one link,
+walk of h links costs 2h + 1 clocks. If the translated entries have no room
+for the first link when it arrives, the walker keeps it and sends it a clock
+after its bit has been looked up, so that no lost bit decides which raw
+entries leave in a clock. The decision has four entries to take meanwhile,
+so the clock costs it nothing. If the walk passed more than one link,
 it then walks the same path a second time and writes the root into every
 word on it but the last, counting the words of the first walk. This
 compresses the path without a stack, and entries that need no walk are
