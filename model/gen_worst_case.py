@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from dde_model import floodfill, labeler, pipeline, top  # noqa: E402
+from dde_model import coefficients, floodfill, labeler, pipeline, top  # noqa: E402
 from gen_cases import (FRAME_COUNT, STATUS, Run, best_energy, check_shape, config, shape_config,  # noqa: E402
                        shape_pixels, stats_status)
 
@@ -39,6 +39,25 @@ CHAIN_MAP_SHIFT = 2
 NOISE_LIMIT = 8
 NOISE_MAP_SHIFT = 4
 NOISE_STRONG_QUANTILE = 0.97
+
+# Narrow frames run the full filter and repeat a tile of four frame rows, so
+# every map row sees one of the tile's four windows. A map pixel is
+# foreground where its best energy reaches THRESH_LOW.
+NARROW_HEIGHT = 512
+NARROW_TILE_ROWS = 4
+NARROW_THRESH_LOW = 1000
+NARROW_MAP_SHIFT = 6
+NARROW_SEEDS = 16
+NARROW_STEPS = 3000
+NARROW_MARGIN = 0.4
+
+# Tile columns by orientation index: a pixel in every row that links none of
+# its neighbours above, and a strand beside it that links both that pixel and
+# its own pixel above. -1 is background, -2 is left to the search.
+BIRTH = (0, 3, 0, 3)
+STRAND = (1, 2, 1, 2)
+BACKGROUND = (-1, -1, -1, -1)
+FREE = (-2, -2, -2, -2)
 
 
 # ----------------------------------------------------------------------------
@@ -195,6 +214,169 @@ def noise_config(pixels, weak_quantile, first_map_row):
     result["thresh_low"] = int(np.quantile(energy, weak_quantile))
     result["thresh_high"] = int(np.quantile(energy, NOISE_STRONG_QUANTILE))
     return result
+
+
+# ----------------------------------------------------------------------------
+# Narrow frames
+# ----------------------------------------------------------------------------
+def narrow_target(map_width, column):
+    """Tile target (rows, columns): births in one column, the strand right of it."""
+    columns = [BACKGROUND] * column + [BIRTH, STRAND] + [FREE] * map_width
+    return np.array(columns[:map_width]).T
+
+
+def tile_operator(map_width):
+    """Basis outputs of every map pixel of a tile that wraps round vertically."""
+    kernels = coefficients.basis_kernels()
+    rows = NARROW_TILE_ROWS
+    width = map_width + top.MAP_BORDER
+    operator = np.zeros((7, rows, map_width, rows, width))
+    for basis in range(7):
+        for row in range(rows):
+            for column in range(map_width):
+                for j in range(coefficients.TAPS):
+                    span = slice(column, column + coefficients.TAPS)
+                    operator[basis, row, column, (row + j) % rows, span] += kernels[basis][j]
+    return operator.reshape(7 * rows * map_width, rows * width)
+
+
+def tile_cost(operator, values, target, steering):
+    """Soft margins of the float filter bank against the target, and the gradient.
+
+    Each foreground pixel wants its target orientation a factor e^MARGIN above
+    every other and above THRESH_LOW, and each background pixel every
+    orientation below it.
+    """
+    g2_weights, h2_weights = steering
+    basis = (operator @ values).reshape((7,) + target.shape)
+    g2 = np.einsum("kj,jpx->kpx", g2_weights, basis[:3])
+    h2 = np.einsum("kj,jpx->kpx", h2_weights, basis[3:])
+    energy = g2 * g2 + h2 * h2 + 1.0
+    log_energy = np.log(energy)
+    log_thresh = np.log(NARROW_THRESH_LOW)
+    foreground = target >= 0
+    background = target == -1
+    wanted = np.where(foreground, target, 0)[None]
+    log_wanted = np.take_along_axis(log_energy, wanted, 0)[0]
+    others = np.ones(energy.shape, dtype=bool)
+    np.put_along_axis(others, wanted, False, 0)
+    others &= foreground[None]
+
+    def soft(excess, where):
+        value = np.where(where, np.logaddexp(0.0, 4.0 * excess) / 4.0, 0.0)
+        slope = np.where(where, 1.0 / (1.0 + np.exp(-4.0 * excess)), 0.0)
+        return value, slope
+
+    over, slope = soft(log_energy - log_wanted[None] + NARROW_MARGIN, others)
+    under, under_slope = soft(log_thresh - log_wanted + NARROW_MARGIN, foreground)
+    above, above_slope = soft(log_energy - log_thresh + NARROW_MARGIN, background[None])
+    cost = over.sum() + under.sum() + above.sum()
+
+    slope_log = slope + above_slope
+    at_wanted = np.take_along_axis(slope_log, wanted, 0)[0]
+    own = np.where(foreground, at_wanted - slope.sum(0) - under_slope, at_wanted)
+    np.put_along_axis(slope_log, wanted, own[None], 0)
+    slope_energy = slope_log / energy
+    slope_basis = np.concatenate([np.einsum("kj,kpx->jpx", g2_weights, 2.0 * g2 * slope_energy),
+                                  np.einsum("kj,kpx->jpx", h2_weights, 2.0 * h2 * slope_energy)])
+    return cost, operator.T @ slope_basis.reshape(-1)
+
+
+def search_tile(target, seed, steering):
+    """Adam descent on the float bank from a seeded start, rounded to pixels."""
+    operator = tile_operator(target.shape[1])
+    generator = np.random.default_rng(seed)
+    values = generator.normal(0.0, 150.0, operator.shape[1])
+    first = np.zeros_like(values)
+    second = np.zeros_like(values)
+    for step in range(1, NARROW_STEPS + 1):
+        _, gradient = tile_cost(operator, values, target, steering)
+        first = 0.9 * first + 0.1 * gradient
+        second = 0.999 * second + 0.001 * gradient * gradient
+        values -= 8.0 * (first / (1 - 0.9 ** step)) / (np.sqrt(second / (1 - 0.999 ** step)) + 1e-9)
+        values = np.clip(values, -511, 511)
+    return np.rint(values).astype(np.int64).reshape(NARROW_TILE_ROWS, -1)
+
+
+def tile_meets(tile, target):
+    """The integer pipeline gives every pixel of the target its class and orientation."""
+    frame = np.vstack([tile] * 4)[:NARROW_TILE_ROWS + top.MAP_BORDER]
+    energy = pipeline.energies(frame, {})
+    orient = np.argmax(energy, axis=0)
+    foreground = energy.max(axis=0) >= NARROW_THRESH_LOW
+    held = target >= -1
+    return bool((foreground == (target >= 0))[held].all() and (orient == target)[target >= 0].all())
+
+
+class LossTrace(labeler.PassOne):
+    """Pass one that notes, for every row, the entries that lose at the next decision."""
+
+    def __init__(self, height, width, n_orient):
+        super().__init__(height, width, n_orient)
+        self.row_number = 0
+        self.column = 0
+        self.losses = set()
+        self.lost_columns = []
+        link = self.parents.link
+
+        def traced(loser, winner, features_valid):
+            self.losses.add((self.row_number, self.column, loser))
+            link(loser, winner, features_valid)
+
+        self.parents.link = traced
+
+    def extend_run(self, label, fresh, x, y, klass, orient, energy):
+        super().extend_run(label, fresh, x, y, klass, orient, energy)
+        self.column = x + 1
+
+    def row(self, y, pixels, decided=None):
+        self.row_number = y
+        self.column = 0
+        super().row(y, pixels, decided)
+        self.lost_columns.append([x for x, (label, _) in enumerate(self.current_row)
+                                  if label and (y, x + 1, label) in self.losses])
+
+
+def trace_losses(rows):
+    height, width = len(rows), len(rows[0])
+    trace = LossTrace(height, width, labeler.package_n_orient())
+    for y, row in enumerate(rows):
+        trace.row(y, [(entry[0], entry[1], entry[2]) for entry in row])
+    return trace
+
+
+def narrow_frame(map_width, column):
+    """Frame whose map rows each open a label that loses at the next decision.
+
+    The label opens in the given column, so the next row reads it lost from
+    M2. The loss must come at the next decision, because a narrow map's entry
+    is looked up a few clocks after its write, and a later loss only rewrites
+    the raw entry at no cost. A map of one column opens a label in every row
+    and never merges.
+    Seeds are tried in order, and the first tile is kept whose frame meets
+    the target and gives exactly this in the labeler model.
+    """
+    target = narrow_target(map_width, column)
+    steering = coefficients.steering_float(pipeline.package_n_orient())
+    width = map_width + top.MAP_BORDER
+    for seed in range(NARROW_SEEDS):
+        tile = search_tile(target, seed, steering)
+        if not tile_meets(tile, target):
+            continue
+        pixels = np.vstack([tile] * (NARROW_HEIGHT // NARROW_TILE_ROWS))
+        configuration = config(width=width, height=NARROW_HEIGHT, thresh_low=NARROW_THRESH_LOW,
+                               thresh_high=int(best_energy(pixels, config()).max()), map_shift=NARROW_MAP_SHIFT)
+        rows = top.grid_array(pipeline.map_frame(pixels, configuration), NARROW_HEIGHT - top.MAP_BORDER, map_width)
+        trace = trace_losses(rows)
+        if trace.exhausted:
+            continue
+        if map_width == 1:
+            if trace.next_label - 1 == len(rows) and not trace.losses:
+                return pixels, configuration, seed, trace
+            continue
+        if all(column in trace.lost_columns[y] for y in range(1, len(rows))):
+            return pixels, configuration, seed, trace
+    raise RuntimeError("no narrow tile for map width %d, births in column %d" % (map_width, column))
 
 
 # ----------------------------------------------------------------------------
@@ -363,6 +545,22 @@ def overflow_run(name, grid):
     return run
 
 
+def narrow_run(name, frames):
+    """Frames of their own sizes, each read and awaited as in worst_run."""
+    run = WorstRun(name, WATCHDOG_CYCLES)
+    for pixels, configuration in frames:
+        run.configure(configuration)
+        run.measure(configuration["width"], configuration["height"])
+        run.frame(pixels)
+        run.wait_sent()
+        run.wait_cycles(RECORD_LATENCY_LIMIT)
+        run.check_status()
+        run.wait_output()
+        run.check_status()
+    run.end()
+    return run
+
+
 def describe(name, figures):
     parts = ["%s=%s" % (key, "none" if value is None else value) for key, value in figures.items()]
     print("%-12s model %s" % (name, " ".join(parts)))
@@ -420,6 +618,19 @@ def write_overflow(folder):
     overflow_run("worst_overflow", grid).write_files(folder)
 
 
+def write_narrow(folder):
+    frames = []
+    for map_width in range(1, 11):
+        for column in ((0, 1) if map_width >= 3 else (0,)):
+            pixels, configuration, seed, trace = narrow_frame(map_width, column)
+            rows = sum(1 for columns in trace.lost_columns if column in columns)
+            print("worst_narrow WIDTH %2d births in column %d: seed %d, THRESH_HIGH %d, %d labels, "
+                  "%d rows with an entry lost at the next decision"
+                  % (configuration["width"], column, seed, configuration["thresh_high"], trace.next_label - 1, rows))
+            frames.append((pixels, configuration))
+    narrow_run("worst_narrow", frames).write_files(folder)
+
+
 RUNS = {
     "worst_queue": write_queue,
     "worst_drain": write_drain,
@@ -427,6 +638,7 @@ RUNS = {
     "worst_noise": write_noise_frame,
     "worst_comb_chain": write_comb_chain,
     "worst_overflow": write_overflow,
+    "worst_narrow": write_narrow,
 }
 
 
