@@ -986,6 +986,93 @@ def stale_link_shapes(map_width=122):
     return comb, grid
 
 
+# Input of the drained walk frame, found by a search over the pipeline model
+# for an image with the map DRAINED_WALK_MAP
+DRAINED_WALK_PIXELS = (
+    (-140, -511,  -56, -174,  457,  166,  -32, -461,  -51,  386,  160),
+    (  83,   34,   32,  180, -281, -304,  416,  282,  330, -303,  140),
+    ( 328,  -85,    0, -365,  320,  110,  228, -262,  208, -507, -128),
+    (-430,  233,   99,  400, -337, -375, -262, -151,  122,  486, -338),
+    ( 275, -511,  -75, -212, -370,    1,  115,   -8,  502, -511, -432),
+    ( 319,   69, -229,  -86, -184,  -13, -511, -476,  327, -341, -300),
+    (-323,   11,   -2, -354,   97, -511, -511, -116, -261, -297,  -87),
+    (-171, -408, -356,  298,  -18, -290, -347,   28,  -51, -417,  363),
+    (-254, -446, -358, -123, -342,  412,  -99, -470,  326,   -2,   94),
+    (-351, -316, -286,  200,  244,   -5, -184,  408,  334, -155, -450),
+    ( 335,  209,  452, -264, -213,  282, -490,   65,  206, -269, -103),
+    ( 193, -134, -477,  511,  140,  148,  322, -253,  132,  404,   24),
+)
+DRAINED_WALK_THRESH_LOW = 530_000
+DRAINED_WALK_THRESH_HIGH = 700_000
+
+# classes ('.' none, 'w' weak, 's' strong) and orientations of the map
+DRAINED_WALK_MAP = (
+    (".....", "....."),
+    ("....s", "....0"),
+    ("...ss", "...30"),
+    ("..wsw", "..030"),
+    ("wwsw.", "1121."),
+    ("....w", "....5"),
+)
+
+# input holds before map pixels (4, 2) and (4, 4)
+DRAINED_WALK_FIRST_HOLDS = (2, 3, 4)
+DRAINED_WALK_SECOND_HOLDS = (10, 11, 12, 13, 14, 15, 16)
+
+
+def drained_walk_image():
+    """A walk of one link that ends with no raw entry left to translate.
+
+    Through the filters, legs Y, B and A in map columns 4, 3 and 2 (labels
+    1, 2 and 3, orientations 0, 3 and 0) do not link each other. Row 4 opens
+    label V in column 0, and each of columns 1, 2 and 3 joins the run on its
+    left to the next leg, so V loses to A, A to B and B to Y in three
+    decisions in a row. With the input held before map pixel (4, 2), V's
+    entry, two links from its root at its lookup, is walked while the entry
+    of column 2 (B, one link from Y) is due to be looked up, and B is walked
+    after V. With the input held before map pixel (4, 4), the entry that
+    its decision writes is still in flight when B's walk ends, so B's entry
+    and the root of column 3 are the last two raw entries and leave
+    together. The weak pixel at (5, 4) links none of its neighbours and
+    stays a component of its own, without a record. The generator fails if
+    the map or the merges of row 4 differ.
+    """
+    from dde_model import pipeline
+    pixels = np.array(DRAINED_WALK_PIXELS, dtype=np.int64)
+    height, width = pixels.shape
+    configuration = config(width=width, height=height, thresh_low=DRAINED_WALK_THRESH_LOW,
+                           thresh_high=DRAINED_WALK_THRESH_HIGH)
+    configuration["map_shift"] = map_shift_for(pixels, configuration)
+    entries = pipeline.map_frame(pixels, configuration)
+    classes = np.array([entry[0] for entry in entries]).reshape(height - 6, width - 6)
+    orient = np.array([entry[1] for entry in entries]).reshape(height - 6, width - 6)
+    for row, (class_text, orient_text) in enumerate(DRAINED_WALK_MAP):
+        for column, (klass, direction) in enumerate(zip(class_text, orient_text)):
+            if classes[row, column] != ".ws".index(klass):
+                raise RuntimeError("drained walk frame: class of map pixel (%d, %d)" % (row, column))
+            if klass != "." and orient[row, column] != int(direction):
+                raise RuntimeError("drained walk frame: orientation of map pixel (%d, %d)" % (row, column))
+
+    # each of (4, 1) to (4, 3) merges the run on its left into an older
+    # component, and (5, 4) links nothing
+    orientations = pipeline.package_n_orient()
+    foreground = classes > 0
+    for row, column, merges in ((4, 1, True), (4, 2, True), (4, 3, True), (5, 4, False)):
+        label = labels_before(foreground, orient, row, column, orientations)
+        neighbours = set()
+        for dy, dx in ((0, -1), (-1, -1), (-1, 0), (-1, 1)):
+            y, x = row + dy, column + dx
+            if (0 <= x < width - 6 and foreground[y, x]
+                    and linked(orient[row, column], orient[y, x], orientations)):
+                neighbours.add(int(label[y, x]))
+        left = int(label[row, column - 1])
+        if merges and not (len(neighbours) == 2 and left in neighbours and min(neighbours) < left):
+            raise RuntimeError("drained walk frame: map pixel (%d, %d) does not merge its left run" % (row, column))
+        if not merges and neighbours:
+            raise RuntimeError("drained walk frame: map pixel (%d, %d) links a neighbour" % (row, column))
+    return pixels, configuration
+
+
 def three_arm_shape(grid, row, column):
     """Three arms that join one root through a bar below them."""
     for offset in (0, 3, 6):
@@ -1874,6 +1961,18 @@ def run_merges(generator):
         run.frame(pixels)
         run.wait_sent()
         run.wait_output()
+
+    # a walk of one link that ends with the raw entries empty, under every
+    # pair of input holds, since the pairs that drain them rest on the RTL's
+    # timing
+    pixels, drained = drained_walk_image()
+    run.configure(drained)
+    frame_width = pixels.shape[1]
+    for first in DRAINED_WALK_FIRST_HOLDS:
+        for second in DRAINED_WALK_SECOND_HOLDS:
+            run.held_frame(pixels, {10 * frame_width + 8: first, 10 * frame_width + 10: second})
+            run.wait_sent()
+            run.wait_output()
     run.check_status()
     run.end()
     return run
