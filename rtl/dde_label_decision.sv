@@ -115,6 +115,13 @@ module dde_label_decision
   logic [8:0]  arriving_label;
   logic [8:0]  arrived_label;
   logic [3:0]  arrived_orient;
+  logic        short_row;
+  logic        short_clk;
+  logic [13:0] short_entry [SHORT_ROW];
+  logic [2:0]  short_column_d1;
+  logic [2:0]  short_column_d2;
+  logic [13:0] short_read;
+  logic [13:0] row_data;
   logic [2:0]  lost_group;
   logic [63:0] arrived_lost_group;
   logic        arrived_merge_lost;
@@ -295,6 +302,13 @@ module dde_label_decision
     .gated_clk   (window_clk)
   );
 
+  dde_clock_gate u_gate_short (
+    .clk         (clk),
+    .enable      (short_row && (entry_write || merge_q.valid != 2'b00)),
+    .test_enable (test_mode),
+    .gated_clk   (short_clk)
+  );
+
   dde_clock_gate u_gate_run (
     .clk         (clk),
     .enable      (decide || step_valid || tail_valid),
@@ -364,17 +378,44 @@ module dde_label_decision
   end
 
   // ---------------------------------------------------------------------------
+  // Short rows
+  // ---------------------------------------------------------------------------
+  // In a map of at most SHORT_ROW columns an entry is read back a few clocks
+  // after it was written, too soon for the lookup of a label that lost
+  // meanwhile. The entries of such a row are kept in registers that follow
+  // every merge like the raw places, and replace the M2 word, so they always
+  // arrive as roots. A register is rewritten only after its entry was taken.
+  assign short_row = map_width <= 9'(SHORT_ROW);
+
+  always_ff @(posedge short_clk) begin
+    for (int slot = 0; slot < SHORT_ROW; slot++) begin
+      if (entry_write && entry_column == 9'(slot))
+        short_entry[slot] <= entry_data;
+      else
+        short_entry[slot][8:0] <= relabel(short_entry[slot][8:0], merge_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    short_column_d1 <= read_column[2:0];
+    short_column_d2 <= short_column_d1;
+  end
+
+  assign short_read = {short_entry[short_column_d2][13:9], relabel(short_entry[short_column_d2][8:0], merge_q)};
+  assign row_data   = short_row ? short_read : entry_read_data;
+
+  // ---------------------------------------------------------------------------
   // Lost flag of the arriving entry
   // ---------------------------------------------------------------------------
-  assign arriving_label = (token_d2[1] && entry_read_data[13]) ? entry_read_data[8:0] : 9'd0;
+  assign arriving_label = (token_d2[1] && row_data[13]) ? row_data[8:0] : 9'd0;
 
   // Pass two borrows the group stage in every clock in which no entry
   // arrives, and it asks for the group of its next label a clock ahead.
-  assign lost_group = token_d2[0] ? entry_read_data[8:6] : query_group;
+  assign lost_group = token_d2[0] ? row_data[8:6] : query_group;
 
   always_ff @(posedge clk) begin
     arrived_label      <= arriving_label;
-    arrived_orient     <= entry_read_data[12:9];
+    arrived_orient     <= row_data[12:9];
     arrived_lost_group <= lost[64 * int'(lost_group) +: 64];
     arrived_merge_lost <= is_loser(arriving_label, merge_q);
   end

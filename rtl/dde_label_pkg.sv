@@ -12,6 +12,7 @@ package dde_label_pkg;
   localparam int CACHE_ENTRIES = 4;
   localparam int LOOKUP_STAGES = 4;
   localparam int RAW_ENTRIES   = 9;
+  localparam int SHORT_ROW     = 8;
   localparam int COUNT_MAX     = 16383;
 
   // ---------------------------------------------------------------------------
