@@ -223,8 +223,9 @@ branches delayed after the tree, the skew at ss fell to 0.52 ns (0.24 ns at
 ff) and the hold buffers to 470, on placement parasitics (run P17h).
 
 The labeler's pixel queue absorbs the clocks that the decision waits for
-translation walks. A lost label one link from its root needs no walk, and for
-frames of at least 10 map columns without longer walks the occupancy and the
+translation walks. A lost label one link from its root needs no walk, maps of
+at most eight columns take their entries from registers and need none, and
+for every other frame without longer walks the occupancy and the
 drain D are bounded ("Swingle-DDE Labeler", section 10.2). With walks of two
 or more links the occupancy is measured, not bounded: a frame can be drawn
 that fills it. The frame's records then cover only the pixels queued before

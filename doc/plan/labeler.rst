@@ -95,6 +95,16 @@ passes two entries in one clock when the second is a root or holds the same
 label as the first, so the entries that wait during a walk are caught up
 afterwards.
 
+In a map of at most eight columns an entry is read back only a few clocks
+after it was written, too soon for the lookup of a label that lost a merge
+in between (section 10.2). The decision therefore also writes the entries of
+columns 0 to 7 into eight registers, which take every merge like the raw
+read-ahead entries (section 2.3). In such a map the register of the entry's
+column replaces the M2 word as it arrives, so every entry arrives as a root
+and none is looked up or walked. A register is written again only after its
+entry was read, since the decision reaches column x of a row only after it
+has taken the entry of column x of the row above.
+
 2.3 Translation
 ---------------
 
@@ -435,8 +445,10 @@ follows the last input pixel by at most 1,577 + D clocks, which meets the
 2,048 clocks while D is at most 471. D is one clock for each map pixel still
 in the queue, plus the clocks in which the decision waits while deciding them
 (section 10.1). With the queue empty and no walk pending, D is a few clocks.
-Section 10.2 bounds D by 255 clocks and a few for every frame of at least 10
-map columns whose lost labels are all one link from their roots, and section
+Section 10.2 bounds D by 255 clocks and a few for every frame of at most
+eight map columns and every wider frame whose lost labels are all one link
+from their roots (a frame of one column aside, whose D stays near 512
+clocks), and section
 10.3 shows that D is not bounded by 471 for every legal frame.
 
 
@@ -480,7 +492,8 @@ M6    queue words are read at least a clock after they are written; the record
 
 Flip-flop storage beside the SRAMs is bounded by construction: the bitmap of
 lost labels (one bit for each of the 512 labels), the window (four entries of
-13 bits) with its four link flags, one arriving, nine raw read-ahead entries
+13 bits) with its four link flags, one arriving, the eight short-row entries
+(14 bits each), nine raw read-ahead entries
 with their lost and waiting marks, four translated ones with their pending
 marks, the lookup's label with its raw place in each of its four clocks, the
 four-entry cache (18 bits an entry), the walker's first label, the registered
@@ -701,21 +714,36 @@ frame have two merges, and the write queue holds the decision for at most
 At a row start the window load needs the first two entries of the row just
 decided, and every later decision needs an entry written w - 1 clocks before
 it at a map width of w. An entry is read in the clock after it is written, and
-the decision can take it five clocks after the read if it is a root and eight
-if it is a lost label one link from its root, so from a map width of 10 no
-decision waits for an entry. At widths of 5 to 9 the waits stay within the
-five spare clocks of each row (section 10.1). Below a width of 5 the decision
-falls behind in each row whose start reads a lost label, by up to 5 - w
-clocks, and at a width of 1, whose rows hold no lost label, by one clock in
-every row. A 7 x 512 frame of single-column stripes gives a queue of 64 pixels
-and a D of 512 clocks on the block testbench, built as ``make worst-case``
-builds it, at commit ``03a1626`` and at ``4fed290`` alike (case generated
-outside the repository). Its summary still meets the limit, because such a map
-holds at most 253 labels.
+the decision can take it five clocks after the read if it is a root and nine
+if it is a lost label one link from its root. From a width of 11 no decision
+waits for an entry, and at widths of 9 and 10 a lost entry costs at most two
+clocks a row, within the five spare clocks of section 10.1. At widths of 8
+and less every entry arrives as a root from the short-row registers (section
+2.2), so no lookup or walk occurs, and from a width of 2 the waits stay
+within the spare clocks. At a width of 1 the decision falls one clock behind
+in every row, which gave a D of 512 clocks below, and such a map holds at
+most 253 labels, so its summary still meets the limit (section 6).
 
-For every frame of at least 10 map columns in which every lost entry read
-from M2 is one link from its root when its link is looked up, no walk
-starts, so the queue occupancy and D exceed their values without waits by
+The ``worst_narrow`` run of ``make worst-case`` holds eighteen frames of
+HEIGHT 512 and WIDTH 7 to 16, in which nearly every map row opens a label
+that loses at the next decision and is read lost by the next row. Its
+figures at commit ``26ed229`` and, before the short-row registers, at
+``bca0db9`` are listed in the following table (``make worst-case
+WORST_JOBS=4``).
+
+=============  ==================  ==================  ================
+Frames         Queue, most         D                   Summary after
+                                                       last pixel
+=============  ==================  ==================  ================
+``26ed229``    64 at WIDTH 7,      512 at WIDTH 7,     at most 1,563
+               2 to 7 elsewhere    4 to 7 elsewhere    clocks, pass
+``bca0db9``    up to 381           up to 1,519         up to 3,071 clocks,
+                                                       six frames late
+=============  ==================  ==================  ================
+
+For every frame of at most eight map columns, and every wider frame in
+which every lost entry read from M2 is one link from its root when its link
+is looked up, no walk starts, so the queue occupancy and D exceed their values without waits by
 at most 255 pixels and 255 clocks. Without waits the block testbench gives
 at most 7 pixels and a D of 4 clocks, for example on the 512 x 512 frame of
 the ``frame512`` run, whose 60,761 lost entries are all translated by
@@ -854,8 +882,7 @@ every merge in one clock)
 
 With a root table, every entry is translated by one read of the table,
 registered and corrected by the merge of the clock before, so no entry is
-ever walked, and the bound of section 10.2 holds for every frame of at least
-10 map columns.
+ever walked, and the bound of section 10.2 holds for every frame.
 
 The table alone was synthesized once with Yosys to the restricted ss library
 (512 entries of 9 bits, two loser compares each, one registered read), in a
