@@ -27,61 +27,55 @@ frame; COMMIT reads 1 while the crossing loads its reset word, so it reads 1
 from the release of a reset of both domains; scan chains end only on
 flip-flops that clear in reset; and the keep-alive clock buffer and inverter
 of drive 1 are withdrawn. Run P44 (`runs/p44_defects.rst`) laid this RTL
-out from a clean checkout to the flow's final database, whose sign-off
-without the ECO stage passes the bench, the gate simulation of both
-netlists and their equivalence, coverage and the mutants. Its ECO stage
-stopped twice in detailed routing on a port pin without an access point
-(DRT-1231). The router finds a port pin's access points only for a net that
-it routes from its first iteration, so the stage now routes every signal
-port net again and keeps new cells out of the rows below the pins (commits
-`4fed290` to `8100047`); the first ECO round on P44's final database then routed
-to no DRC markers without DRT-1231, and P44 still has no signed database. The layout
-figures of the ECO database below therefore come from run P43 at commit
-`4c53a7b`, a layout of the RTL before `29bb60a`.
+out from a clean checkout, and its ECO stage, which now routes every signal
+port net again (commits `4fed290` to `8100047`), routed both rounds to no
+DRC markers. The layout figures of the ECO database below still come from
+run P43 at commit `4c53a7b`, a layout of the RTL before `29bb60a`; the
+sign-off of P44's ECO database is recorded in `runs/p44_defects.rst`.
 
-Commit `f32c9ee` changed the labeler's translation: every lost label read
-from the previous row reads its parent word as it arrives, so a translation
-over one link no longer holds the decision. Both noise frames of
-`make worst-case` now pass (queue 64 and 19 pixels), and for frames whose
-lost labels are all one link from their roots the queue and the drain are
-bounded within their limits ("Swingle-DDE Labeler", section 10.2). Frames
-with walks of two or more links, the nested arches, the drain frame and the
-comb with a chain, still fail. Run P45 laid out this RTL, and its placement came
-out with 10.5% more wire and a global route that overflowed by 14,180
-(P44: 333), so it was stopped before detailed routing. Run P46 placed it
-again at P44's ten threads and got the same placement to the last unit,
-and at a density of 0.61 the gap stayed (probe E24), so the new netlist
-itself places with more wire (`runs/p45_p46_lookup.rst`).
-No layout of this RTL has been routed. The CI dry run of commit
-`bf375ab` passed with an empty HOME. The SRAM capture check fails at ss on P44's
-final database (-0.810 ns on `u_m2`) behind a clock net that the route
-detoured.
+The labeler's translation changed after P44. Every lost label read from the
+previous row reads its parent word as it arrives (`f32c9ee`), the result is
+written into the entry's read-ahead place and taken from there a clock
+later, and no lost bit decides which read-ahead entries leave in a clock
+(`bca0db9` to `8efbc46`); maps of at most eight columns take the row above
+from registers that follow every merge (`26ed229`). Both noise frames and
+all eighteen narrow frames of `make worst-case` now pass, and the queue and
+the drain are bounded for every frame whose lost labels are all one link
+from their roots ("Swingle-DDE Labeler", section 10.2). Frames with walks of
+two or more links, the nested arches, the drain frame and the comb with a
+chain, still fail. The first lookup's placement had overflowed the global
+route (P45, 5,905 at the detailed placement), through a path from the
+parent word's lost bit into the shift of every read-ahead place; without
+it the detailed placements of P47 and P50 overflow by 27 and 49
+(`runs/p47_p50_lookup_paths.rst`). Run P50 lays out commit `26ed229` and
+had reached the clock tree (setup +0.01 ns, hold +0.07 ns at slow) when
+this README was written; no layout of this RTL has been routed.
 
 ## Targets and results
 
 The figures below come from the runs named in `runs/runs.rst`. Bench,
 coverage and mutant figures are from the functional sign-off
-(`signoff run --only lock,design,bench,mutants,coverage`) of the RTL of
-`f32c9ee` with the bench of `6a8397f`, and worst-case figures from
-`make worst-case` at `f32c9ee`. Gate-simulation and equivalence figures are
-from the sign-off of run P44's final database (RTL of `29bb60a`, bench of
-`95ae0a8`), which was judged without the ECO stage. Routed and sign-off figures of the
-ECO database are from run P43 at `4c53a7b`, a layout of the RTL before
-`29bb60a`, until P44's ECO stage has been signed off. Rows that name P33 or
-earlier were not measured again. Timing is at ss in the sign-off constraints, 375 ps of
-uncertainty and 5% OCV unless the row says otherwise. SRAM timing rests on
-the kit's typical-only view and is an estimate.
+(`signoff run --only lock,design,bench,mutants,coverage`) of commit
+`26ed229`, and worst-case figures from `make worst-case` at `26ed229`.
+Gate-simulation and equivalence figures are from the sign-off of run P44's
+final database (RTL of `29bb60a`, bench of `95ae0a8`), which was judged
+without the ECO stage. Routed and sign-off figures of the ECO database are
+from run P43 at `4c53a7b`, a layout of the RTL before `29bb60a`. Rows that
+name P33 or earlier were not measured again. Timing is at ss in the
+sign-off constraints, 375 ps of uncertainty and 5% OCV unless the row says
+otherwise. SRAM timing rests on the kit's typical-only view and is an
+estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Throughput | 1.0 pixel a clock | 1.0 | bench `workload` |
 | Map latency | at most 26 clocks | 18 | bench `workload` |
-| Record latency | at most 2,048 clocks | 124 in the workload; 1,481 and 1,272 in the two noise frames; 2,471 in the adversarial drain frame and 2,672 in the comb with a chain, misses | bench `workload`; `make worst-case` at `f32c9ee` |
-| Pixel queue | no pixel of a legal frame lost | at most 64 pixels of 448 in the two noise frames; full in two of the six worst-case frames, the nested arches at map pixel 65,986 and the comb with a chain at 255,978, misses | `make worst-case` at `f32c9ee` |
-| Bench runs | all pass | 12 of 12 | functional sign-off, `6a8397f` |
-| Coverage | 90% lines and branches | 98.5% lines, 95.6% branches | functional sign-off, `6a8397f` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; one survivor argued invisible at the ports, one (`!walk_pushed` in the walker) not caught by about 300 frames tried; two mutants are caught on time alone, by a frame that the RTL meets by 30 clocks of 2,048 | functional sign-off, `6a8397f`; tests/cases/README.rst |
-| Cells | about 38,000 (ceiling 76,000) | 60,842 cells at synthesis with the first lookup (run P45); 59,835 at synthesis and 70,633 in the final database before it (64,630 and 437,353 um2 at RTL freeze) | runs P45 and P44 |
+| Record latency | at most 2,048 clocks | 124 in the workload; 1,481 and 1,272 in the two noise frames; at most 1,563 in the eighteen narrow frames; 2,359 in the adversarial drain frame and 2,536 in the comb with a chain, misses | bench `workload`; `make worst-case` at `26ed229` |
+| Pixel queue | no pixel of a legal frame lost | at most 64 pixels of 448 in the two noise frames and the narrow frames; full in two of the seven worst-case runs, the nested arches at map pixel 65,986 and the comb with a chain at 255,978, misses | `make worst-case` at `26ed229` |
+| Bench runs | all pass | 12 of 12 | functional sign-off, `26ed229` |
+| Coverage | 90% lines and branches | 98.7% lines, 95.7% branches | functional sign-off, `26ed229` |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; two survivors argued invisible at the ports in functional operation, one on the test enable of the short-row clock gate, and `!walk_pushed` in the walker, whose frames of five map columns no longer walk since the short-row registers | functional sign-off, `26ed229`; tests/cases/README.rst |
+| Cells | about 38,000 (ceiling 76,000) | 65,528 cells at synthesis with the short-row registers (run P50); 61,481 to 63,974 for the three commits before it (P47 to P49), whose counts swing with the mapping outside the labeler; 59,835 at synthesis and 70,633 in the final database of P44 (64,630 and 437,353 um2 at RTL freeze) | runs P50, P47 to P49, P44 |
 | Outline | bounding box at most 3,642,000 um2 | 4,161,456 um2; the locked outline overflows by 52,690 to 63,428 in three arrangements | runs P27 to P29 |
 | Starting utilization | 45% | 31.4% in the declared outline | RTL freeze, doc/plan.rst |
 | Cell area after the tree | none set | 628,284 um2 (437,353 at synthesis) | `scripts/area_classes.py`, run P31 |
@@ -94,7 +88,7 @@ the kit's typical-only view and is an estimate.
 | Clock insertion, pix_clk | own limit 3.75 ns | 4.94 to 6.01 ns at ss, a miss; passes at ff | `scripts/clock_report.tcl`, run P43 at `4c53a7b` |
 | SRAM capture edge | capture clock no later than the macro's clock plus 0.75 ns, an output hold taken from the kit model's arbitrary 1 ns (estimate) | on P44's final database, extracted: a miss at ss, -0.810 ns on `u_m2` and -0.108 ns on `u_m4`, whose capture registers' clock runs through a `clkbuf_8` driving 742 fF at 1.91 ns of slew; pass at ff (+0.203 ns on `u_m2`). P43's pass at ss and ff came from the placement estimate | `make capture-check CAPTURE_STAGE=6_final`, run P44 |
 | Withdrawn cells | none in any netlist | none from synthesis to the final database with the keep-alive clock cells of drive 1 withdrawn (run P44); none to the ECO netlist and the hand-off netlist of P43 under the earlier rules | `scripts/audit_cells.py` |
-| Global route | no overflow | 14,180 at the first global route of the first lookup's RTL at seven threads (P45, stopped); 333 after the tree and the route stage's repairs (P44), 210 (P39 and P37), 224 (P34); 528 and 1,901 before the RTL and grid changes (F20d) | runs P45, P44, P39, P37, P34, F20d |
+| Global route | no overflow | 49 and 27 at the detailed placement of P50 and P47 (P44: 37, the first lookup's P45: 5,905); 444 at P47's first global route after the tree, before the route stage's repairs; 333 after the repairs (P44), 210 (P39 and P37), 224 (P34) | runs P50, P47, P45, P44, P39, P37, P34 |
 | Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass on P44's final database (24 of 24 runs, 7,089 registers proved equal) | `signoff` gatesim, equiv and rtl, run P44 |
 | Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P43 at `4c53a7b` |
 | Setup and hold at ss and ff, routed | no negative slack | setup at ss in func short on two output ports, -0.339 ns on `scan_out[5]` (0.381 ns in all), and on two internal endpoints, -0.168 ns on an SRAM select path timed on the typical-only view (an estimate); P42 missed on four output ports by 0.240 ns in all, P40 by 0.843 ns; setup passes at tt and ff; hold passes at every corner in both modes, +0.037 ns at ff | `signoff` slack, run P43 at `4c53a7b` |
@@ -122,9 +116,9 @@ GDS of a congested route, the own checks and one whole sign-off run in both
 modes at ss, tt and ff (runs P24 and P32, `runs/signoff.csv`); the crossing entries
 match its final netlist. The hand-off views (`make handoff`) and their own
 check, with the check seen to fail on a moved pin and a changed arc. Surviving
-mutants got better tests (28 of 30 and 19 of 20 killed on the first
-lookup's RTL; of the two survivors one is argued invisible at the ports
-and one is listed as open below). The cell-area growth
+mutants got better tests (27 of 30 and 19 of 20 killed on `26ed229`; of
+the survivors three are argued invisible at the ports in functional
+operation and one is listed as open below). The cell-area growth
 from synthesis is broken down by class, and the placer no longer keeps its
 early resizer changes (5.9% less area, run P31). `make signoff` has run
 from a clean checkout through the flow's route and the ECO stage to a GDS
@@ -149,7 +143,9 @@ until the reset word is applied (bench `reset_apb`); every scan chain ends
 on a flip-flop that clears in reset, and the scan check reads each
 `scan_out` in reset (run P44's final netlist); the keep-alive clock buffer
 and inverter of drive 1 are withdrawn and the audit rejects a netlist that
-holds them.
+holds them. Maps of at most eight columns keep one pixel a clock with a
+lost label in every row (worst-case run `worst_narrow`, eighteen frames of
+WIDTH 7 to 16).
 
 Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 
@@ -194,21 +190,21 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   a scripted trunk among them, found no tree that reaches 3.75 ns;
 - starting utilization, 31.4% in the declared outline;
 - the labeler's pixel queue and end-of-frame drain, which are bounded
-  only for frames whose lost labels are all one link from their roots
-  (at most about 262 pixels and a drain of about 259 clocks, "Swingle-DDE
-  Labeler", section 10.2). Walks of two or more links still hold the
-  decision: three of the six frames of `make worst-case` fail, the nested
-  arches and the comb with a chain fill the queue, and the drain frame and
-  the comb deliver their summaries 2,471 and 2,672 clocks after the last
-  pixel. No change is known that bounds both figures for every legal
-  frame for less than about 150,000 um2 (sections 10.3 and 10.4);
-- a layout of the first lookup's RTL: its placement overflows the global
-  route by 14,180 (runs P45 and P46, stopped before detailed routing).
-  The lookup's first form, with fixed stages (commit `19666df`), placed
-  with an overflow of 100 against P44's 37 (probe E25), so the extra wire
-  comes with the resolution in each raw place, which the present form
-  needs to keep maps of one to five columns at full rate; a lookup with
-  both has not been designed;
+  only for maps of at most eight columns and for wider frames whose lost
+  labels are all one link from their roots (at most about 262 pixels and a
+  drain of about 259 clocks, "Swingle-DDE Labeler", section 10.2). Walks of
+  two or more links still hold the decision: three of the seven runs of
+  `make worst-case` fail, the nested arches and the comb with a chain fill
+  the queue, and the drain frame and the comb deliver their summaries 2,359
+  and 2,536 clocks after the last pixel. No change is known that bounds
+  both figures for every legal frame for less than about 150,000 um2
+  (sections 10.3 and 10.4);
+- a routed layout of the present RTL. Run P50 (commit `26ed229`) placed
+  with an overflow of 49 at the detailed placement and had passed the
+  clock tree when this README was written; its route, the ECO stage and
+  the sign-off are still to run. The read band has little margin: of four
+  netlists that differ by one RTL change each, two placed with overflows
+  of 5,219 and 5,905 (runs P45 and P48);
 - the ECO stage of run P44 and every sign-off figure of its ECO database.
   The stage's route had stopped twice on the `m_axis_rec_tdata` pins at the
   notch (DRT-1231); with every signal port net routed again its first
@@ -220,9 +216,11 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
 - the cell count, 1.6 times the planned 38,000 at 95% of the planned area;
 - two mutants of the decision unit are caught on time alone, by a frame
   that the RTL meets by 30 clocks of the 2,048-clock limit, and one
-  (`!walk_pushed` in the walker) survives, since its branch needs a map of
-  at most five columns and no frame tried reached it; a timing change of
-  the labeler can make that frame fail or let its mutants pass again;
+  (`!walk_pushed` in the walker) survives on `26ed229`: the drained-walk
+  frames of `merges` caught it on `bca0db9`, but their maps have five
+  columns, which now take the row above from registers and never walk; a
+  timing change of the labeler can make these frames fail or let their
+  mutants pass again;
 - the record store's write register holds 72 flip-flops that load every
   clock without an enable or clock gate, which costs clock and toggle power
   (clock gating coverage 73.5% against 74.0% before); the mutant that
@@ -250,7 +248,7 @@ sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` in `$PDK_ROOT`.
     make signoff     # everything to GDS and the ECO, then every own check and the whole sign-off (hours)
     make signoff ROUTE_CONGESTED=1   # the same through a route that keeps its overflow, without the ECO
     make signoff ECO=0   # the flow's final database signed off without the ECO stage
-    make worst-case  # the labeler's adversarial 512 x 512 frames (three of six fail on the present RTL)
+    make worst-case  # the labeler's adversarial frames (three of seven runs fail on the present RTL)
     make handoff     # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the signed database, then their check
     make handoff HANDOFF_RESULTS=DIR HANDOFF_STEM=4_cts   # the same views of another database
     make handoff-selftest   # the hand-off check must reject a moved pin and a changed arc
