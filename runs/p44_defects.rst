@@ -228,8 +228,50 @@ The first round then ran its two antenna rounds (13 and 3 nets) to no
 markers and no net over the antenna rule, and wrote its database. The
 second round changed 60 cells and rewired 122 nets and 198 port nets (its
 estimate: setup -0.06 ns, hold +0.03 ns at ss), and its route stood at 141
-markers after its ninth iteration when this record was written, so P44
-has no ECO database yet.
+markers after its ninth iteration. It reached 0 markers in its 13th
+iteration, ran its antenna rounds clean and wrote ``7_eco``, whose cell
+audit passed.
+
+
+7. Sign-off of the ECO Database
+===============================
+
+``make signoff`` on the ECO database (``signoff run -D stage=7_eco -j 8``,
+with the own checks first) ended in ``SIGNOFF FAIL``: 24 checks passed, the
+clocks and the record failed, and slack, electrical and the outline's goal
+are on the pending list. DRC (0 markers), LVS, routing, antennas, the gate
+simulation (24 of 24 runs), the equivalence and the IR drop (0.30%) pass.
+The lock was not compared, because the checkout stood outside the project's
+folder. The misses are listed in the following table, with P43's ECO
+database for comparison.
+
+=====================================  ====================  ====================
+Check                                  P43 at ``4c53a7b``     P44 at ``8100047``
+=====================================  ====================  ====================
+Setup, func, ss                        -0.168 ns             -0.748 ns, 10 of
+                                                             15,681 endpoints
+Output setup, func, ss                 -0.339 ns             -0.236 ns, 4 of 128
+Hold, ff                               +0.037 ns             -0.023 ns, 2
+                                                             (``scan_in[5]``)
+Port registers, pix_clk, ss            0.268 ns of the mean  0.980 ns, 8 of 359
+Pins over the slew limit, ss           564                   623
+Pins over capacitance, ss              0                     2
+SRAM capture, ss (own check)           pass (placement)      -0.756 ns on
+                                                             ``u_m2``
+Clock tree, ss (own check)             fail                  fail (3 misses)
+=====================================  ====================  ====================
+
+The worst setup path runs from ``u_pass_two.parent_read_address`` into the
+bitmap group select ``arrived_lost_group[60]`` of the decision unit. The
+late port registers are ``u_record_out.entry_data`` behind the notch,
+6.697 ns at ss against a mean of 5.717 ns, on the clock branch of
+``clkbuf_5_21_0_pix_clk_regs`` (726.4 fF against 585.9 fF), which also
+clocks the capture registers of ``u_m2``. The worst slews are antenna
+diodes on one long net (``ANTENNA_2013/DIODE``, 2.573 ns). The record
+check fails because these figures differ from the recorded ones. The RTL of
+this run has since changed, so these misses go to the next layout's ECO
+stage: the overloaded leaf buffer, the record stream's port registers and
+the pass-two query path.
 
 While the first round ran, the checkout was once pulled to a commit with a new
 labeler RTL, and ``make`` began a new synthesis and deleted the synthesis

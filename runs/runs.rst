@@ -133,6 +133,7 @@ E19   P40, slew round           7_eco     n/a        n/a        n/a        n/a  
 E20   P43 round 1, fc547b6      7_eco     -0.47      n/a        n/a        +0.06     n/a       0        n/a         ``p43_output_clock.rst``
 P44   clean checkout 29bb60a    5_1 grt   -0.21 fg   n/a        -0.52 fg   -0.17 fg  333       n/a      n/a         ``p44_defects.rst``
 P44   clean checkout 29bb60a    6_final   -0.24      n/a        n/a        -0.04     333       6        617,784     ``p44_defects.rst``
+P44   P44, ECO at 8100047       7_eco     -0.75      n/a        n/a        -0.02     333       0        621,164     ``p44_defects.rst``
 E21   P44, clock-net split      7_eco     -0.75 e    n/a        -2.77 e    -0.11 e   n/a       n/a      n/a         ``p44_defects.rst``
 E22   P44, buffers at 300 um    4_cts     0.00 f     n/a        n/a        +0.04 f   n/a       n/a      n/a         ``p44_defects.rst``
 P45   clean checkout 93201ef    4_cts     0.00 f     n/a        n/a        +0.08 f   n/a       n/a      n/a         ``p45_p46_lookup.rst``
@@ -239,7 +240,8 @@ P44's grt row gives its route stage's own figures at slow after the last
 antenna round, and its 6_final row the sign-off's figures on the flow's
 final database without the ECO stage (WNS with the output ports, -0.180 ns
 without them, and hold at tt), with the sign-off's DRC count (the router
-left 54 markers). E21
+left 54 markers). Its 7_eco row gives the sign-off's figures of the ECO
+database at ss (WNS without the output ports, hold at ff). E21
 is P44's first ECO round with the clock-net split in estimate-only mode,
 and E22 P44's tree built again with the builder's buffer distance at
 300 um, with the figures of the tree stage after its repair.

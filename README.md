@@ -29,9 +29,11 @@ flip-flops that clear in reset; and the keep-alive clock buffer and inverter
 of drive 1 are withdrawn. Run P44 (`runs/p44_defects.rst`) laid this RTL
 out from a clean checkout, and its ECO stage, which now routes every signal
 port net again (commits `4fed290` to `8100047`), routed both rounds to no
-DRC markers. The layout figures of the ECO database below still come from
-run P43 at commit `4c53a7b`, a layout of the RTL before `29bb60a`; the
-sign-off of P44's ECO database is recorded in `runs/p44_defects.rst`.
+DRC markers. Its sign-off fails (DRC and LVS clean, setup -0.748 ns and
+hold -0.023 ns, port registers 0.980 ns from the mean, `runs/p44_defects.rst`,
+section 7), and its RTL has since changed, so the layout figures below
+still come from run P43 at commit `4c53a7b`, a layout of the RTL before
+`29bb60a`.
 
 The labeler's translation changed after P44. Every lost label read from the
 previous row reads its parent word as it arrives (`f32c9ee`), the result is
@@ -205,14 +207,15 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   the sign-off are still to run. The read band has little margin: of four
   netlists that differ by one RTL change each, two placed with overflows
   of 5,219 and 5,905 (runs P45 and P48);
-- the ECO stage of run P44 and every sign-off figure of its ECO database.
-  The stage's route had stopped twice on the `m_axis_rec_tdata` pins at the
-  notch (DRT-1231); with every signal port net routed again its first
-  round routed to no markers, but P44 has no signed database yet. P44's final database
-  holds clock buffers over the capacitance limit (`clkbuf_5_21_0_pix_clk_regs`
-  at 742 fF, 1.91 ns of slew), behind which the SRAM capture check misses
-  at ss by 0.810 ns and the input port registers sit 1.117 ns after the
-  mean; the ECO's clock-net split (`ECO_CLOCK_CLONE`) is off;
+- the sign-off of run P44's ECO database (RTL of `29bb60a`): setup at ss
+  misses by 0.748 ns on 10 internal endpoints (the pass-two query into the
+  lost-label bitmap) and by 0.236 ns on 4 output ports, hold at ff by
+  0.023 ns on two scan inputs, the record stream's port registers sit
+  0.980 ns after the mean behind `clkbuf_5_21_0_pix_clk_regs` (726 fF
+  against 586 fF), which also clocks the capture registers of `u_m2`
+  (own capture check -0.756 ns), and 623 pins exceed the slew limit; the
+  ECO's clock-net split (`ECO_CLOCK_CLONE`) is off. These go to the ECO of
+  the next layout;
 - the cell count, 1.6 times the planned 38,000 at 95% of the planned area;
 - two mutants of the decision unit are caught on time alone, by a frame
   that the RTL meets by 30 clocks of the 2,048-clock limit, and one
