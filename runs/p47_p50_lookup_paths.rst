@@ -95,4 +95,27 @@ routed.
 
 Commit ``26ed229`` adds the short-row registers ("Swingle-DDE Labeler",
 section 2.2), with which ``worst_narrow`` passes. P50 lays it out at ten
-threads. Its figures follow in the run table.
+threads. Synthesis gave 65,528 cells, the global placement again went back
+to an earlier iteration (overflow 0.126), and the detailed placement routed
+with an overflow of 49, the decision unit in the read band (mean y
+541.9 um). After the tree setup was +0.01 ns and hold +0.07 ns at slow,
+with 465 balance buffers against P47's 292 and 529 hold buffers against
+433.
+
+The tree, however, took the route to an overflow of 2,805 (P47: 422, both
+measured by the same global route of ``4_cts``), and the route stage's first
+global route overflowed by 2,793 with setup at -6.28 ns; after its
+clock-pin split it reported -6.486 ns (TNS -402.80 ns) and 6,508 slew
+violations at slow. The congestion report places the overflow over the
+memories of the west column and the feature pair (2,592 boxes, against 356
+on P47, which were mostly in the strip between the upper label memories
+and the notch), with clock nets in 647 of the entries. Timed on the global
+route before any repair, the worst path runs from
+``u_record_out.read_slot[0]`` to ``m_axis_rec_tdata[30]`` through a
+``buf_2`` that drives 0.65 pF at 4.91 ns of slew (-13.34 ns), a record net
+detoured around the congestion.
+
+P50 was left running in the route stage's repairs. A layout of this RTL
+that routes as P47's placement did has not been found yet: the netlists of
+P48 to P50 carry the heavier mapping of section 3, and P50's tree and
+repairs added more wire across the memories than P47's.

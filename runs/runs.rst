@@ -151,6 +151,9 @@ P47   clean checkout bca0db9    5_1 grt   -1.35 fg   n/a        n/a        -1.93
 P48   clean checkout 3d96982    3_5 grt   n/a        n/a        n/a        n/a       5,219     n/a      n/a         ``p47_p50_lookup_paths.rst``
 P49   clean checkout 8efbc46    3_5 grt   n/a        n/a        n/a        n/a       170       n/a      n/a         ``p47_p50_lookup_paths.rst``
 P49   clean checkout 8efbc46    4_cts     0.00 f     n/a        0.00 f     +0.07 f   n/a       n/a      n/a         ``p47_p50_lookup_paths.rst``
+P50   clean checkout 26ed229    3_5 grt   n/a        n/a        n/a        n/a       49        n/a      n/a         ``p47_p50_lookup_paths.rst``
+P50   clean checkout 26ed229    4_cts     +0.01 f    n/a        0.00 f     +0.07 f   n/a       n/a      n/a         ``p47_p50_lookup_paths.rst``
+P50   clean checkout 26ed229    5_1 grt   -6.28 fg   n/a        n/a        -1.07 fg  2,793     n/a      n/a         ``p47_p50_lookup_paths.rst``
 E3    P35, ECO, full            7_eco     -0.48 e    n/a        -2.00 e    0.05 e    n/a       588      n/a         ``p36_eco.rst``
 E5    P36, ECO, full            7_eco     n/a        n/a        n/a        n/a       n/a       679      n/a         ``p36_eco.rst``
 E6    P36, ECO, lean            7_eco     -0.96 e    n/a        -2.50 e    0.04 e    n/a       0        n/a         ``p36_eco.rst``
@@ -252,8 +255,8 @@ global route of the detailed placement before the tree, without timing or
 repair. E23 was stopped after its global placement. E24 placed P44's and
 P45's netlists at a density of 0.61, and E25 the netlist of the lookup's
 first form, commit ``19666df``. P47's 5_1 grt row gives the route stage's
-first global route at slow, before its repairs; P47 to P49 were stopped
-when the RTL changed.
+first global route at slow, before its repairs, as does P50's; P47 to P49
+were stopped when the RTL changed.
 P39's grt row gives the route stage's own estimate at slow, as P37's (the
 database is the same, bit for bit); its 7_eco row gives the sign-off's
 figures of ``make signoff`` in that checkout brought to commit ``99c7103``,

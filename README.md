@@ -49,9 +49,11 @@ chain, still fail. The first lookup's placement had overflowed the global
 route (P45, 5,905 at the detailed placement), through a path from the
 parent word's lost bit into the shift of every read-ahead place; without
 it the detailed placements of P47 and P50 overflow by 27 and 49
-(`runs/p47_p50_lookup_paths.rst`). Run P50 lays out commit `26ed229` and
-had reached the clock tree (setup +0.01 ns, hold +0.07 ns at slow) when
-this README was written; no layout of this RTL has been routed.
+(`runs/p47_p50_lookup_paths.rst`). Run P50 lays out commit `26ed229`:
+after a clean tree (setup +0.01 ns, hold +0.07 ns at slow) the route
+stage's first global route overflowed by 2,793 over the west and feature
+memories, with setup at -6.28 ns, against 444 and -1.35 ns on P47. No
+layout of this RTL has been routed.
 
 ## Targets and results
 
@@ -90,7 +92,7 @@ estimate.
 | Clock insertion, pix_clk | own limit 3.75 ns | 4.94 to 6.01 ns at ss, a miss; passes at ff | `scripts/clock_report.tcl`, run P43 at `4c53a7b` |
 | SRAM capture edge | capture clock no later than the macro's clock plus 0.75 ns, an output hold taken from the kit model's arbitrary 1 ns (estimate) | on P44's final database, extracted: a miss at ss, -0.810 ns on `u_m2` and -0.108 ns on `u_m4`, whose capture registers' clock runs through a `clkbuf_8` driving 742 fF at 1.91 ns of slew; pass at ff (+0.203 ns on `u_m2`). P43's pass at ss and ff came from the placement estimate | `make capture-check CAPTURE_STAGE=6_final`, run P44 |
 | Withdrawn cells | none in any netlist | none from synthesis to the final database with the keep-alive clock cells of drive 1 withdrawn (run P44); none to the ECO netlist and the hand-off netlist of P43 under the earlier rules | `scripts/audit_cells.py` |
-| Global route | no overflow | 49 and 27 at the detailed placement of P50 and P47 (P44: 37, the first lookup's P45: 5,905); 444 at P47's first global route after the tree, before the route stage's repairs; 333 after the repairs (P44), 210 (P39 and P37), 224 (P34) | runs P50, P47, P45, P44, P39, P37, P34 |
+| Global route | no overflow | 2,793 at P50's first global route after the tree (setup -6.28 ns), 444 at P47's, before the route stage's repairs; 49 and 27 at the detailed placement of P50 and P47 (P44: 37, the first lookup's P45: 5,905); 333 after the repairs (P44), 210 (P39 and P37), 224 (P34) | runs P50, P47, P45, P44, P39, P37, P34 |
 | Gate simulation and equivalence | bench passes on the final netlist, proved equal | pass on P44's final database (24 of 24 runs, 7,089 registers proved equal) | `signoff` gatesim, equiv and rtl, run P44 |
 | Static IR drop | 3% per rail | 0.26% (estimate: SRAMs at 6 mW) | `signoff` ir, run P43 at `4c53a7b` |
 | Setup and hold at ss and ff, routed | no negative slack | setup at ss in func short on two output ports, -0.339 ns on `scan_out[5]` (0.381 ns in all), and on two internal endpoints, -0.168 ns on an SRAM select path timed on the typical-only view (an estimate); P42 missed on four output ports by 0.240 ns in all, P40 by 0.843 ns; setup passes at tt and ff; hold passes at every corner in both modes, +0.037 ns at ff | `signoff` slack, run P43 at `4c53a7b` |
@@ -202,11 +204,13 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   both figures for every legal frame for less than about 150,000 um2
   (sections 10.3 and 10.4);
 - a routed layout of the present RTL. Run P50 (commit `26ed229`) placed
-  with an overflow of 49 at the detailed placement and had passed the
-  clock tree when this README was written; its route, the ECO stage and
-  the sign-off are still to run. The read band has little margin: of four
-  netlists that differ by one RTL change each, two placed with overflows
-  of 5,219 and 5,905 (runs P45 and P48);
+  with an overflow of 49, but its tree and hold buffers took the route
+  stage's first global route to 2,793 (setup -6.28 ns at slow), and it was
+  left in the route stage's repairs when this README was written. The
+  outline has little margin for the labeler: of five netlists that differ
+  by one RTL change each, two placed with overflows of 5,219 and 5,905
+  (runs P45 and P48), and synthesis maps the unchanged pipeline with up to
+  2,900 more `nand2_1` from one commit to the next (runs P47 to P50);
 - the sign-off of run P44's ECO database (RTL of `29bb60a`): setup at ss
   misses by 0.748 ns on 10 internal endpoints (the pass-two query into the
   lost-label bitmap) and by 0.236 ns on 4 output ports, hold at ff by
