@@ -69,7 +69,11 @@ the short-row registers were added.
 The two netlists differ from P47's by about 2,100 more ``nand2_1``, 700
 more ``inv_1`` and 570 fewer ``xor2_1``, a different mapping outside the
 decision unit, as seen once before at commit ``6aeb8f5``, so the cell counts
-do not measure the change in the unit. The commit message of ``3d96982``
+do not measure the change in the unit. The labeler alone, synthesized the
+same way at ``bca0db9`` and ``26ed229`` (Yosys with ``read_slang``, ``synth
+-flatten`` and ``abc -D 12500`` to the restricted ss view, in a script
+outside the repository), gives 13,444 and 13,848 cells, 404 more, while the
+block's flow synthesis grew by 4,047 (P47 to P50). The commit message of ``3d96982``
 credits the padded copies with P48's growth; P49 shows that this was wrong.
 
 =========================  ==========  ==========  ==========  ==========  ==========

@@ -209,8 +209,9 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   left in the route stage's repairs when this README was written. The
   outline has little margin for the labeler: of five netlists that differ
   by one RTL change each, two placed with overflows of 5,219 and 5,905
-  (runs P45 and P48), and synthesis maps the unchanged pipeline with up to
-  2,900 more `nand2_1` from one commit to the next (runs P47 to P50);
+  (runs P45 and P48), and the flow's synthesis maps the logic outside the
+  labeler differently from one commit to the next: from P47 to P50 the
+  block grew by 4,047 cells, the labeler alone by 404;
 - the sign-off of run P44's ECO database (RTL of `29bb60a`): setup at ss
   misses by 0.748 ns on 10 internal endpoints (the pass-two query into the
   lost-label bitmap) and by 0.236 ns on 4 output ports, hold at ff by
