@@ -1021,21 +1021,20 @@ DRAINED_WALK_SECOND_HOLDS = (10, 11, 12, 13, 14, 15, 16)
 
 
 def drained_walk_image():
-    """A walk of one link that ends with no raw entry left to translate.
+    """Three merges in adjacent columns of a five-column map.
 
     Through the filters, legs Y, B and A in map columns 4, 3 and 2 (labels
     1, 2 and 3, orientations 0, 3 and 0) do not link each other. Row 4 opens
     label V in column 0, and each of columns 1, 2 and 3 joins the run on its
     left to the next leg, so V loses to A, A to B and B to Y in three
-    decisions in a row. With the input held before map pixel (4, 2), V's
-    entry, two links from its root at its lookup, is walked while the entry
-    of column 2 (B, one link from Y) is due to be looked up, and B is walked
-    after V. With the input held before map pixel (4, 4), the entry that
-    its decision writes is still in flight when B's walk ends, so B's entry
-    and the root of column 3 are the last two raw entries and leave
-    together. The weak pixel at (5, 4) links none of its neighbours and
-    stays a component of its own, without a record. The generator fails if
-    the map or the merges of row 4 differ.
+    decisions in a row. The weak pixel at (5, 4) links none of its
+    neighbours and stays a component of its own, without a record. The
+    generator fails if the map or the merges of row 4 differ.
+
+    On the RTL of commit bca0db9, which read every row above from M2, the
+    input held before map pixels (4, 2) and (4, 4) made B's walk of one link
+    end with no raw entry left. Maps of at most eight columns now take the
+    row above from registers, so nothing in this frame is walked.
     """
     from dde_model import pipeline
     pixels = np.array(DRAINED_WALK_PIXELS, dtype=np.int64)
@@ -1962,9 +1961,8 @@ def run_merges(generator):
         run.wait_sent()
         run.wait_output()
 
-    # a walk of one link that ends with the raw entries empty, under every
-    # pair of input holds, since the pairs that drain them rest on the RTL's
-    # timing
+    # drained walk frame under every pair of input holds. Short rows now
+    # come from registers, so these frames no longer walk.
     pixels, drained = drained_walk_image()
     run.configure(drained)
     frame_width = pixels.shape[1]

@@ -219,10 +219,12 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   mean; the ECO's clock-net split (`ECO_CLOCK_CLONE`) is off;
 - the cell count, 1.6 times the planned 38,000 at 95% of the planned area;
 - two mutants of the decision unit are caught on time alone, by a frame
-  that the RTL meets by 30 clocks of the 2,048-clock limit, and one
-  (`!walk_pushed` in the walker) survives, since its branch needs a map of
-  at most five columns and no frame tried reached it; a timing change of
-  the labeler can make that frame fail or let its mutants pass again;
+  that the RTL meets by 30 clocks of the 2,048-clock limit, so a timing
+  change of the labeler can make that frame fail or let its mutants pass
+  again. The mutant `!walk_pushed` in the walker survives again since
+  `26ed229`, because its only effect on the records needs a walk that ends
+  with no raw entry left and room in the read-ahead, which no map reaches
+  any more (tests/cases/README.rst, section 5);
 - the record store's write register holds 72 flip-flops that load every
   clock without an enable or clock gate, which costs clock and toggle power
   (clock gating coverage 73.5% against 74.0% before); the mutant that
