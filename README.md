@@ -78,7 +78,7 @@ estimate.
 | Pixel queue | no pixel of a legal frame lost | at most 64 pixels of 448 in the two noise frames and the narrow frames; full in two of the seven worst-case runs, the nested arches at map pixel 65,986 and the comb with a chain at 255,978, misses | `make worst-case` at `26ed229` |
 | Bench runs | all pass | 12 of 12 | functional sign-off, `26ed229` |
 | Coverage | 90% lines and branches | 98.7% lines, 95.7% branches | functional sign-off, `26ed229` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; two survivors argued invisible at the ports in functional operation, one on the test enable of the short-row clock gate, and `!walk_pushed` in the walker, whose frames of five map columns no longer walk since the short-row registers | functional sign-off, `26ed229`; tests/cases/README.rst |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; the four survivors are argued invisible at the ports in functional operation, among them `!walk_pushed` in the walker, whose only effect on the records no map reaches since the short-row registers (probe outside the repository, about 2.6 million clocks), and the test enable of the short-row clock gate | functional sign-off, `26ed229`, and again on the bench of `e0a7fd1`; tests/cases/README.rst |
 | Cells | about 38,000 (ceiling 76,000) | 65,528 cells at synthesis with the short-row registers (run P50); 61,481 to 63,974 for the three commits before it (P47 to P49), whose counts swing with the mapping outside the labeler; 59,835 at synthesis and 70,633 in the final database of P44 (64,630 and 437,353 um2 at RTL freeze) | runs P50, P47 to P49, P44 |
 | Outline | bounding box at most 3,642,000 um2 | 4,161,456 um2; the locked outline overflows by 52,690 to 63,428 in three arrangements | runs P27 to P29 |
 | Starting utilization | 45% | 31.4% in the declared outline | RTL freeze, doc/plan.rst |
@@ -120,9 +120,9 @@ GDS of a congested route, the own checks and one whole sign-off run in both
 modes at ss, tt and ff (runs P24 and P32, `runs/signoff.csv`); the crossing entries
 match its final netlist. The hand-off views (`make handoff`) and their own
 check, with the check seen to fail on a moved pin and a changed arc. Surviving
-mutants got better tests (27 of 30 and 19 of 20 killed on `26ed229`; of
-the survivors three are argued invisible at the ports in functional
-operation and one is listed as open below). The cell-area growth
+mutants got better tests or a written argument (27 of 30 and 19 of 20
+killed on `26ed229`; the four survivors are argued invisible at the ports
+in functional operation, and the walker's is listed below). The cell-area growth
 from synthesis is broken down by class, and the placer no longer keeps its
 early resizer changes (5.9% less area, run P31). `make signoff` has run
 from a clean checkout through the flow's route and the ECO stage to a GDS
@@ -223,12 +223,12 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   the next layout;
 - the cell count, 1.6 times the planned 38,000 at 95% of the planned area;
 - two mutants of the decision unit are caught on time alone, by a frame
-  that the RTL meets by 30 clocks of the 2,048-clock limit, and one
-  (`!walk_pushed` in the walker) survives on `26ed229`: the drained-walk
-  frames of `merges` caught it on `bca0db9`, but their maps have five
-  columns, which now take the row above from registers and never walk; a
-  timing change of the labeler can make these frames fail or let their
-  mutants pass again;
+  that the RTL meets by 30 clocks of the 2,048-clock limit, so a timing
+  change of the labeler can make that frame fail or let its mutants pass
+  again. The mutant `!walk_pushed` in the walker survives again since
+  `26ed229`, because its only effect on the records needs a walk that ends
+  with no raw entry left and room in the read-ahead, which no map reaches
+  any more (tests/cases/README.rst, section 5);
 - the record store's write register holds 72 flip-flops that load every
   clock without an enable or clock gate, which costs clock and toggle power
   (clock gating coverage 73.5% against 74.0% before); the mutant that
