@@ -119,6 +119,16 @@ route before any repair, the worst path runs from
 ``buf_2`` that drives 0.65 pF at 4.91 ns of slew (-13.34 ns), a record net
 detoured around the congestion.
 
+The step to the congestion came before the tree. A global route of the
+placed databases (``3_place``, after the placement's timing repair and the
+scan stitching) overflows by 1,071 on P50 against 141 on P47, with a
+demand of 435,289 against 378,591. P50's overflow gathers at the notch
+corner, where cells stand between the feature pair's top and the notch
+edge, and over the west column's memory, which long nets from the read
+band to the northwest arm cross with repeaters at both ends
+(``wire39020`` at (527, 1062) um from ``wire39021`` at (445, 635) um, and
+two more such pairs, each in 61 overflowed cells of the route's grid).
+
 P50 was left running in the route stage's repairs. A layout of this RTL
 that routes as P47's placement did has not been found yet: the netlists of
 P48 to P50 carry the heavier mapping of section 3, and P50's tree and
