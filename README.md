@@ -101,7 +101,7 @@ estimate.
 | Slew and capacitance | Liberty's and the constraints' limits | 564 pins over 0.5 ns at ss, 2 at tt, none at ff (582, 12 and 7 on P40); none over capacitance | `signoff` electrical, run P43 at `4c53a7b` |
 | Clock pins and port registers | 150 ps of clock slew at tt; port registers within 0.5 ns | pass: worst clock pin 139.1 ps, port registers within 0.268 ns of the mean at ss (P42: 223.4 ps on the seven `scan_out` registers behind a `clkbuf_2`, a miss) | `signoff` clocks, run P43 at `4c53a7b` |
 | Power | none set | 130.9 mW at the workload (estimate: SRAMs at 6 mW) | `signoff` power, run P43 at `4c53a7b` |
-| CI time | aim of 20 minutes | 1,404 s at `cf84f37` with an empty HOME, beside a layout run at ten threads; 2,075 s at `bf375ab` beside an ECO stage and two placement runs, a miss (537 s alone at `5699053`) | CI dry runs |
+| CI time | aim of 20 minutes | 1,223 s at `bbc5513` and 1,404 s at `cf84f37` with an empty HOME, each beside a layout run at ten threads; 2,075 s at `bf375ab` beside an ECO stage and two placement runs, a miss (537 s alone at `5699053`) | CI dry runs |
 | Hand-off views | pins as in the database, model port slacks within 10 ps of the block's | all 227 items pass; model port slacks within 3.8 ps at ss and 0.9 ps at ff | `scripts/check_handoff.py`, `make handoff handoff-check` on P43's ECO database |
 
 ## What is closed and what is open
