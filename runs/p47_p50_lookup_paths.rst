@@ -129,7 +129,11 @@ band to the northwest arm cross with repeaters at both ends
 (``wire39020`` at (527, 1062) um from ``wire39021`` at (445, 635) um, and
 two more such pairs, each in 61 overflowed cells of the route's grid).
 
-P50 was left running in the route stage's repairs. A layout of this RTL
+The route stage's electrical repair then resized 4,227 cells and inserted
+1,159 buffers in 1,667 nets (4,673 slew violations found), took the
+half-perimeter to 2,848,957 um and routed again with congestion
+(GRT-0115). The run was stopped there, about two hours into the stage,
+since a route of that kind has not converged before (P45, P33). A layout of this RTL
 that routes as P47's placement did has not been found yet: the netlists of
 P48 to P50 carry the heavier mapping of section 3, and P50's tree and
 repairs added more wire across the memories than P47's.

@@ -52,8 +52,9 @@ it the detailed placements of P47 and P50 overflow by 27 and 49
 (`runs/p47_p50_lookup_paths.rst`). Run P50 lays out commit `26ed229`:
 after a clean tree (setup +0.01 ns, hold +0.07 ns at slow) the route
 stage's first global route overflowed by 2,793 over the west and feature
-memories, with setup at -6.28 ns, against 444 and -1.35 ns on P47. No
-layout of this RTL has been routed.
+memories, with setup at -6.28 ns, against 444 and -1.35 ns on P47, and
+the run was stopped in the stage's repairs. No layout of this RTL has been
+routed.
 
 ## Targets and results
 
@@ -205,8 +206,9 @@ Open, each with its figure in `signoff/pending` or `doc/design_review.rst`:
   (sections 10.3 and 10.4);
 - a routed layout of the present RTL. Run P50 (commit `26ed229`) placed
   with an overflow of 49, but its tree and hold buffers took the route
-  stage's first global route to 2,793 (setup -6.28 ns at slow), and it was
-  left in the route stage's repairs when this README was written. The
+  stage's first global route to 2,793 (setup -6.28 ns at slow), and the
+  route stage's repairs (1,159 buffers, 4,227 resized cells) left the
+  route congested, so the run was stopped. The
   outline has little margin for the labeler: of five netlists that differ
   by one RTL change each, two placed with overflows of 5,219 and 5,905
   (runs P45 and P48), and the flow's synthesis maps the logic outside the
