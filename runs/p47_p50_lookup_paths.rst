@@ -132,7 +132,7 @@ two more such pairs, each in 61 overflowed cells of the route's grid).
 The route stage's electrical repair then resized 4,227 cells and inserted
 1,159 buffers in 1,667 nets (4,673 slew violations found), took the
 half-perimeter to 2,848,957 um and routed again with congestion
-(GRT-0115). The run was stopped there, about two hours into the stage,
+(GRT-0115). The run was stopped there, about an hour and a half into the stage,
 since run P33's detailed route at a global overflow of 1,901 ended with
 40,187 violations. A layout of this RTL
 that routes as P47's placement did has not been found yet: the netlists of
