@@ -46,9 +46,10 @@ the drain are bounded for every frame whose lost labels are all one link
 from their roots ("Swingle-DDE Labeler", section 10.2). Frames with walks of
 two or more links, the nested arches, the drain frame and the comb with a
 chain, still fail. The first lookup's placement had overflowed the global
-route (P45, 5,905 at the detailed placement), through a path from the
-parent word's lost bit into the shift of every read-ahead place; without
-it the detailed placements of P47 and P50 overflow by 27 and 49
+route (P45, 5,905 at the detailed placement), and its worst path ran from
+the parent word's lost bit into the shift of every read-ahead place; with
+that path removed the detailed placements of P47 and P50 overflow by 27
+and 49
 (`runs/p47_p50_lookup_paths.rst`). Run P50 lays out commit `26ed229`:
 after a clean tree (setup +0.01 ns, hold +0.07 ns at slow) the route
 stage's first global route overflowed by 2,793 over the west and feature
